@@ -1,0 +1,10 @@
+// Fault injection for the fakeram_256x128 model, set by testbenches
+package emt_sram_fault;
+
+  // A write whose key field equals key while armed stores its word XOR mask, so that a test can
+  // plant single and double errors in chosen fields without reaching into the design.
+  logic         armed = 1'b0;
+  logic [103:0] key = '0;
+  logic [127:0] mask = '0;
+
+endpackage
