@@ -230,7 +230,7 @@ Result beat
      - the request's opcode field, unknown ones included
    * - [123]
      - error
-     - the beat was malformed and changed nothing
+     - the beat was malformed and changed no table or seed
    * - [122]
      - discarded
      - WRITE_HEAD only: a staged head was dropped by this beat
@@ -324,7 +324,8 @@ therefore leaves nothing staged, and a WRITE_KEY after it gets error 2. A write 
 clear deletes the entry. The control plane does insertion and cuckoo moves as sequences of these
 writes.
 
-READ returns the corrected data bits of one slot. SEED replaces one seed register, and every request
+READ reads only the addressed slot and returns its corrected data bits, and its corrected and
+uncorrectable bits cover that slot alone. SEED replaces one seed register, and every request
 captured after the SEED beat is hashed with the new seed. Entries stay where the old seed put them,
 so the control plane rewrites the table after a seed change.
 
@@ -378,5 +379,6 @@ Scan
 
 In scan shift ``scan_en`` is high and ``clk`` runs at 100 MHz. Every flop is on one of 16 chains,
 from ``scan_in[k]`` to ``scan_out[k]``. The chains are balanced to within one flop, and a bit shifted
-in appears at ``scan_out`` after the chain's length in cycles. The chains' lengths and order are
+in appears at ``scan_out`` after the chain's length in cycles, inverted when the chain holds an odd
+number of inverting scan flops. The chains' lengths and order are
 given with the netlist.
