@@ -379,6 +379,7 @@ Scan
 
 In scan shift ``scan_en`` is high and ``clk`` runs at 100 MHz. Every flop is on one of 16 chains,
 from ``scan_in[k]`` to ``scan_out[k]``. The chains are balanced to within one flop, and a bit shifted
-in appears at ``scan_out`` after the chain's length in cycles, inverted when the chain holds an odd
-number of inverting scan flops. The chains' lengths and order are
+in appears at ``scan_out`` after the chain's length in cycles. Each scan flop passes the shifted bit
+on inverted, so the n-th flop along a chain holds the bit inverted n times. A chain of odd length
+ends in an inverter, so every bit leaves ``scan_out`` as it entered. The chains' lengths and order are
 given with the netlist.

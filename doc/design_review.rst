@@ -1,0 +1,112 @@
+Cedar-EMT design review
+=======================
+
+The plan was reviewed before design work by readers who had only the requirements and the plan,
+and who worked concrete cases through it. Each finding below held for the plan as first written, and
+the plan was changed as the fix column says. A second reading of the plan added S1. The last column
+names the test or run that must show the fix, and its outcome on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - R1
+     - The read-data capture registers are clock-gated and keep their last word. A lookup that reads
+       way 0 group 0, followed by one that reads group 1, gets an OR of both buckets at the compare,
+       so it reports an uncorrectable slot or a wrong hit. Groups never read give X after reset.
+     - high
+     - One ungated, reset-cleared select flag per group. Every OR of the return crossbar takes the
+       word ANDed with the flag.
+     - Bench run ``test=groups``: back-to-back lookups to different groups of one half in both
+       ways and the overflow table. Not yet run.
+   * - R2
+     - The clear sweep passed fan-out and mouth registers whose control bits reset cleared, and a
+       row counter under synchronous reset could not count. A 300-cycle reset wrote no row.
+     - high
+     - One clear write a cycle through the normal write path, from a row counter held at zero
+       outside reset. Reset clears only the valid bits and the write stage. 13 + 256 = 269 cycles
+       fit in 300.
+     - Bench run ``test=reset``: random start state, reset of exactly 300 cycles, READ of rows 0,
+       255 and a random row of every table, LOOKUP in the first cycle after reset. Not yet run.
+   * - R3
+     - A synchronous reset does not reach registers behind a closed clock gate. Seeds and a staged
+       head survive reset, and a valid flop behind its own gate can give a spurious ``res_valid``.
+     - high
+     - Every clock gate opens while reset is held or ``scan_en`` is high. No valid flop sits behind
+       its own stage's gate.
+     - Bench run ``test=reset``: SEED and WRITE_HEAD, reset in mid-traffic, then LOOKUP and
+       WRITE_KEY in the first cycles after it. Four-state simulation with no unknown control output
+       after reset. Not yet run.
+   * - R4
+     - Malformed beats were let through: HEAD, HEAD, KEY, KEY dropped the first head silently, an
+       overflow bucket of 300 at ``SLOTS`` = 4 was truncated to 44 and written, and a slot of 3 at
+       ``SLOTS`` = 2 and a hash select of 3 likewise.
+     - medium
+     - Error result and no change for a bucket beyond the table, a slot at or above ``SLOTS`` and a
+       hash select above 2. A second WRITE_HEAD replaces the staged one and flags the discard.
+     - Bench run ``test=malformed``: each malformed beat, with the tables and seeds read back.
+       Not yet run.
+   * - R5
+     - A double error that includes a slot's hint bit hides the hint, so a key held in the overflow
+       table misses with no reissue.
+     - medium
+     - A slot with an uncorrectable error counts as hinted.
+     - Bench run ``test=ecc``: entry in overflow, hint in one way-0 slot, double error there that
+       includes the hint bit. The lookup must hit in overflow and report the uncorrectable slot.
+       Not yet run.
+   * - R6
+     - The kit's fakeram_256x128 model ORs a write into the old word and starts at X, so overwrites,
+       deletes and cuckoo moves fail, and the sweep leaves rows at X.
+     - high
+     - The project's own model of fakeram_256x128 writes whole words and is used by every
+       simulation, RTL and netlist, and is named as the macro's model for sign-off.
+     - Bench run ``test=config``: overwrite with another key, delete, hint set then cleared.
+       Gate-level runs on the same model. Not yet run.
+   * - R7
+     - Utilization of 62% was taken over the spine while the pin channels were keep-outs outside
+       the halos, so the area that macros and halos leave was larger and the design sat at 34%.
+     - high
+     - The pin channel is part of the macro halo (6 um on the pin edge, 1 um elsewhere), and the 62%
+       is taken over the spine.
+     - Floorplan check in CI computes utilization from the placed design with these halos and fails
+       outside 62% plus or minus 2 points. Not yet run.
+   * - R8
+     - The per-stage budget of 620 ps left out OCV and the scan flop's clock to QN of 73 to 94 ps at
+       SS.
+     - medium
+     - Budget restated as about 560 ps after flop, setup, uncertainty and OCV. The SEC-DED correct
+       and compare stage is timed against it first.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty, worst path of each
+       unit, in runs/. Not yet run.
+   * - R9
+     - With both rows in R0 and MY, the north macros' clock and control pins sit 84 um up a keep-out
+       channel. The unbuffered clock branch breaks the macro's slew table, and about 1,260 inputs
+       fail hold at FF.
+     - medium
+     - North row in R180 and MX, so that clock and control pins face the spine. The read data then
+       lies up to 86 um away, inside the read stage.
+     - Floorplan check holds the orientations. Clock report of macro clock pin arrival and slew at
+       SS and FF. Not yet run.
+   * - R10
+     - Macro inputs need 55 ps of hold with the derate plus 8 ps of uncertainty, while a mouth
+       register gives about 30 ps at FF, so some 2,700 nets need hold padding.
+     - medium
+     - Macro clock pins on their own leaf buffers, clocked about 40 ps ahead of the mouth
+       registers, set by the clock-tree hook and measured at every corner.
+     - Hold slack at the macro input pins at FF and SS after the tree, and the count of hold
+       buffers, in runs/. Not yet run.
+   * - S1
+     - A valid WRITE_HEAD is staged and its WRITE_KEY never comes. A later WRITE_HEAD naming an
+       overflow bucket of 300 is rejected and changes nothing, so the old head stays staged, and the
+       next WRITE_KEY writes its key over the live entry at the old head's slot with a normal
+       acknowledgement.
+     - high
+     - Every WRITE_HEAD, malformed ones included, drops a staged head and flags the discard, so the
+       WRITE_KEY after a rejected head gets the nothing-staged error.
+     - Directed case and bench run ``test=malformed``: valid head, malformed head, WRITE_KEY, then
+       a lookup of the old entry. Not yet run.
