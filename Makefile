@@ -1,0 +1,68 @@
+# Cedar-EMT build
+
+THREADS   ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+SYNTH_BUILD = build/synth
+FLOW_BUILD  = build/flow
+RESULTS     = $(FLOW_BUILD)/results/asap7/cedar_emt/base
+REPORTS     = $(FLOW_BUILD)/reports/asap7/cedar_emt/base
+STAMPS      = $(FLOW_BUILD)/stamps
+
+include tools/tools.mk
+
+RTL   = rtl/emt_pkg.sv $(filter-out rtl/emt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+STAGE = flow/stage.sh
+FLOW_COMMON = flow/config.mk flow/setRC.tcl
+
+.PHONY: synth synth-slots2 floorplan place image clean
+
+# Synthesis
+synth:
+	@mkdir -p $(SYNTH_BUILD)
+	@$(STAGE) $(STAMPS)/synth $(SYNTH_BUILD)/cedar_emt.v $(RTL) constraints/func.sdc tools/synth.tcl -- \
+	  '$(call synthesize,$(SYNTH_BUILD),$(RTL))'
+
+# Trial synthesis at two slots per bucket, from an edited copy of the package
+SLOTS2_BUILD = $(SYNTH_BUILD)/slots2
+SLOTS2_RTL   = $(SLOTS2_BUILD)/emt_pkg.sv $(filter-out rtl/emt_pkg.sv,$(RTL))
+
+synth-slots2:
+	@mkdir -p $(SLOTS2_BUILD)
+	sed 's/^`define EMT_SLOTS 4$$/`define EMT_SLOTS 2/' rtl/emt_pkg.sv > $(SLOTS2_BUILD)/emt_pkg.sv
+	grep -q '^`define EMT_SLOTS 2$$' $(SLOTS2_BUILD)/emt_pkg.sv
+	@$(STAGE) $(STAMPS)/synth-slots2 $(SLOTS2_BUILD)/cedar_emt.v $(SLOTS2_RTL) constraints/func.sdc tools/synth.tcl -- \
+	  '$(call synthesize,$(SLOTS2_BUILD),$(SLOTS2_RTL))'
+
+# A layout step of the flow, with a DEF of its database
+# $(call step,NAME,INPUTS,MORE TARGETS,MORE DEFS)
+step = @$(STAGE) $(STAMPS)/$(1) $(RESULTS)/$(1).odb $(2) $(FLOW_COMMON) -- \
+  '$(ORFS) do-$(1) $(3) && $(ORFS) $(1).odb.def $(4)'
+
+floorplan: synth
+	@mkdir -p $(RESULTS)
+	@$(STAGE) $(STAMPS)/1_synth $(RESULTS)/1_synth.odb $(SYNTH_BUILD)/cedar_emt.v constraints/func.sdc \
+	  $(FLOW_COMMON) -- 'cp $(SYNTH_BUILD)/cedar_emt.v $(RESULTS)/1_2_yosys.v && \
+	  cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth && $(ORFS) 1_synth.odb.def'
+	$(call step,2_1_floorplan,$(RESULTS)/1_synth.odb flow/floorplan.mk flow/scan_swap.tcl)
+	$(call step,2_2_floorplan_macro,$(RESULTS)/2_1_floorplan.odb flow/floorplan.mk flow/macros.tcl flow/pins.tcl)
+	$(call step,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb flow/floorplan.mk flow/taps.tcl)
+	$(call step,2_4_floorplan_pdn,$(RESULTS)/2_3_floorplan_tapcell.odb flow/floorplan.mk flow/pdn.tcl flow/supply_pins.tcl,do-2_floorplan do-2_floorplan.sdc,2_floorplan.odb.def)
+
+place: floorplan
+	$(call step,3_1_place_gp_skip_io,$(RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl)
+	$(call step,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb flow/place.mk)
+	$(call step,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb flow/place.mk flow/scan_enable.tcl)
+	$(call step,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb flow/place.mk)
+	$(call step,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb flow/place.mk,do-3_place do-3_place.sdc,3_place.odb.def)
+	@$(STAGE) $(STAMPS)/place_report $(REPORTS)/place_timing.txt $(RESULTS)/3_place.odb flow/place_report.tcl -- \
+	  'RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) $(layout_script) flow/place_report.tcl'
+
+# Picture of the placed block
+image: place
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IMAGE_FILE=$(FLOW_BUILD)/cedar_emt_place.png openroad -no_init -no_splash -exit flow/image.tcl
+
+clean:
+	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)
