@@ -66,3 +66,6 @@ image: place
 
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)
+
+# Checks of the RTL, netlists and layout
+include checks.mk

@@ -1,0 +1,127 @@
+# Simulation and equivalence checks
+include tools/simulation.mk
+include tools/equivalence.mk
+
+SIM_BUILD  = build/sim
+SRAM_MODEL = sim/emt_sram_fault.sv sim/fakeram_256x128.sv
+
+.PHONY: xcheck xcheck-bad scan-netlist scan-shift scan-shift-bad equivalence equivalence-layout \
+        equivalence-bad
+
+# Cell models
+# The kit's Verilog covers the R flavour only. The L and SL models are renamed copies in the
+# build folder, for the netlist and for the clock gate that the RTL instantiates.
+CELL_SOURCES = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_MODELS = $(SIM_BUILD)/cells/asap7_L.v $(SIM_BUILD)/cells/asap7_SL.v
+
+$(SIM_BUILD)/cells/asap7_%.v: $(CELL_SOURCES)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# Four-state run of the RTL from reset
+XCHECK_BUILD   = $(SIM_BUILD)/xcheck
+XCHECK_SOURCES = $(SRAM_MODEL) tests/xcheck_tb.sv
+
+xcheck: $(CELL_MODELS)
+	@mkdir -p $(XCHECK_BUILD)
+	@$(call simulate,$(XCHECK_BUILD)/xcheck.log,xcheck_tb,$(CELL_MODELS),$(RTL) $(XCHECK_SOURCES)) \
+	  || { tail -30 $(XCHECK_BUILD)/xcheck.log; exit 1; }
+	@grep '^xcheck:' $(XCHECK_BUILD)/xcheck.log
+	@grep -q '^xcheck: PASS' $(XCHECK_BUILD)/xcheck.log
+
+# The same run must fail with a reset of one cycle, and on a copy of the RTL whose result
+# registers ignore rst_n.
+XCHECK_PATCHED = $(XCHECK_BUILD)/patched
+
+xcheck-bad: $(CELL_MODELS)
+	@mkdir -p $(XCHECK_PATCHED)
+	! $(call simulate,$(XCHECK_BUILD)/short_reset.log,xcheck_tb,$(CELL_MODELS),$(RTL) $(XCHECK_SOURCES),+reset_cycles=1)
+	grep 'res_valid is x' $(XCHECK_BUILD)/short_reset.log
+	cp $(RTL) $(XCHECK_PATCHED)/
+	sed -i 's/present = rst_n & result_valid/present = result_valid/' $(XCHECK_PATCHED)/emt_result.sv
+	! grep -q 'rst_n & result_valid' $(XCHECK_PATCHED)/emt_result.sv
+	! $(call simulate,$(XCHECK_BUILD)/patched.log,xcheck_tb,$(CELL_MODELS),$(addprefix $(XCHECK_PATCHED)/,$(notdir $(RTL))) $(XCHECK_SOURCES))
+	grep 'res_valid is x' $(XCHECK_BUILD)/patched.log
+
+# Scan shift through the stitched chains of the placed block
+SCAN_BUILD    = $(SIM_BUILD)/scan
+SCAN_DEF     ?= $(RESULTS)/3_place.odb.def
+SCAN_ORDER   ?= $(RESULTS)/scan_chains.txt
+SCAN_NETLIST  = $(SCAN_BUILD)/cedar_emt.v
+SCAN_SOURCES  = $(SRAM_MODEL) tests/scan_shift_tb.sv
+
+# The netlist is written again whenever the content of the DEF changes.
+scan-netlist:
+	@mkdir -p $(SCAN_BUILD)
+	@$(STAGE) $(SIM_BUILD)/stamps/scan_netlist $(SCAN_NETLIST) $(SCAN_DEF) tests/scan_netlist.tcl -- \
+	  'PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(SCAN_DEF) NETLIST_FILE=$(SCAN_NETLIST) \
+	  $(layout_script) tests/scan_netlist.tcl > $(SCAN_BUILD)/netlist.log 2>&1 \
+	  || { tail -20 $(SCAN_BUILD)/netlist.log; exit 1; }'
+
+scan-shift: $(CELL_MODELS) scan-netlist
+	python3 tests/scan_chains.py $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_BUILD)/chains.txt
+	@$(call simulate,$(SCAN_BUILD)/shift.log,scan_shift_tb,$(CELL_MODELS),$(SCAN_NETLIST) $(SCAN_SOURCES),+chains=$(SCAN_BUILD)/chains.txt) \
+	  || { tail -30 $(SCAN_BUILD)/shift.log; exit 1; }
+	@grep '^scan_shift:' $(SCAN_BUILD)/shift.log
+	@grep -q '^scan_shift: PASS' $(SCAN_BUILD)/shift.log
+
+# A copy of the netlist with one flop taken off chain 5 must fail the trace, and the shift
+# against the chain table of the intact netlist, on that chain alone.
+scan-shift-bad: scan-shift
+	python3 tests/netlist_copy.py $(SCAN_NETLIST) $(SCAN_BUILD)/damaged.v --bypass $(SCAN_ORDER) 5 100
+	! python3 tests/scan_chains.py $(SCAN_BUILD)/damaged.v $(SCAN_ORDER) $(SCAN_BUILD)/damaged_chains.txt \
+	  2> $(SCAN_BUILD)/damaged_trace.log
+	grep '^scan_chains: chain 5:' $(SCAN_BUILD)/damaged_trace.log
+	! $(call simulate,$(SCAN_BUILD)/damaged.log,scan_shift_tb,$(CELL_MODELS),$(SCAN_BUILD)/damaged.v $(SCAN_SOURCES),+chains=$(SCAN_BUILD)/chains.txt)
+	grep '^scan_shift: chain 5 .*FAIL$$' $(SCAN_BUILD)/damaged.log
+	test $$(grep -c '^scan_shift: chain .*, ok$$' $(SCAN_BUILD)/damaged.log) -eq 15
+
+# Equivalence of the synthesized and the placed netlist with the RTL
+EQUIVALENCE_BUILD = $(SIM_BUILD)/equivalence
+REFERENCE         = $(EQUIVALENCE_BUILD)/reference
+
+$(REFERENCE)/reference.v: $(RTL) $(EQUIVALENCE_TOOLS)
+	@mkdir -p $(@D)
+	@$(call write_reference,$(REFERENCE),$(RTL))
+
+equivalence: $(REFERENCE)/reference.v $(SYNTH_BUILD)/cedar_emt.v
+	@$(call prove_equivalence,$(REFERENCE),$(SYNTH_BUILD)/cedar_emt.v,$(EQUIVALENCE_BUILD)/synth)
+
+equivalence-layout: $(REFERENCE)/reference.v scan-netlist
+	@$(call prove_equivalence,$(REFERENCE),$(SCAN_NETLIST),$(EQUIVALENCE_BUILD)/layout)
+
+# A copy of the synthesized netlist with one input bit moved must be found different (exit 1).
+equivalence-bad: $(REFERENCE)/reference.v $(SYNTH_BUILD)/cedar_emt.v
+	@mkdir -p $(EQUIVALENCE_BUILD)
+	python3 tests/netlist_copy.py $(SYNTH_BUILD)/cedar_emt.v $(EQUIVALENCE_BUILD)/mutated.v \
+	  --move-input 'req_data[3]' 'req_data[4]'
+	@( $(call prove_equivalence,$(REFERENCE),$(EQUIVALENCE_BUILD)/mutated.v,$(EQUIVALENCE_BUILD)/mutated) ); \
+	  status=$$?; test $$status -eq 1 || { echo "equivalence-bad: exit $$status, expected 1"; exit 1; }
+
+# Layout checks
+CHECK_DEF   ?= $(RESULTS)/3_place.odb.def
+CHECK_START ?= $(RESULTS)/2_floorplan.odb.def
+CHECK_SLVT  ?= $(CHECK_DEF)
+CHECK_SPEF  ?=
+check_layout = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 2 -exit
+FAULTS = macro_turned pin_on_east_edge chain_cut wire_on_m8 slvt_heavy return_stage_added
+
+.PHONY: check-floorplan check-slvt check-bank-groups check-faults
+
+# These rules don't depend on the layout steps, so that a damaged copy is checked as it is.
+check-floorplan:
+	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) SCAN_ORDER=$(RESULTS)/scan_chains.txt \
+	  $(check_layout) scripts/check_floorplan.tcl
+
+check-slvt:
+	python3 scripts/slvt_share.py $(CHECK_SLVT)
+
+check-bank-groups:
+	@mkdir -p build/checks
+	DEF=$(CHECK_DEF) $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) OUTPUT=build/checks/bank_groups.rst \
+	  $(check_layout) scripts/bank_groups.tcl
+
+check-faults:
+	@for fault in $(FAULTS); do FLOW_HOME=$(FLOW_HOME) python3 tests/faults/$$fault.py || exit 1; done
