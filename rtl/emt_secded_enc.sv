@@ -6,12 +6,14 @@ module emt_secded_enc
   output logic [7:0]   check
 );
 
+  logic [6:0] hamming;
+
   always_comb begin
     for (int bit_index = 0; bit_index < 7; bit_index++) begin
-      check[bit_index] = ^(data & CHECK_MASKS[bit_index]);
+      hamming[bit_index] = ^(data & CHECK_MASKS[bit_index]);
     end
   end
 
-  assign check[7] = ^{data, check[6:0]};
+  assign check = {^{data, hamming}, hamming};
 
 endmodule
