@@ -269,7 +269,8 @@ Errors
 ~~~~~~
 
 A malformed beat gives an error result and changes no table, seed or staged head, with the one
-exception that a WRITE_HEAD always drops a staged head. The checks are made in the order below and
+exception that a WRITE_HEAD always drops a staged head. A malformed WRITE_HEAD that drops one sets
+the discarded bit as well as the error bit. The checks are made in the order below and
 the first that fails gives the code.
 
 .. list-table::
@@ -367,7 +368,10 @@ Reset
 Reset is synchronous, active low, and must be held for at least 300 cycles. While ``rst_n`` is low
 no request is captured and ``res_valid`` and ``res_data`` stay low. Reset clears the write stage,
 returns every seed to its default, and writes the all-zero word to every row of every macro, so
-every entry is invalid and clean afterwards. Results of requests captured before reset never appear.
+every entry is invalid and clean afterwards. A result whose edge 28 falls at or after the first edge with ``rst_n`` low never appears, and
+results that left before it are not affected. For example, with ``rst_n`` first sampled low at edge
+1,000, the request captured at edge 971 gives its result (loaded at edge 999) and the one captured at
+972 gives none.
 The first edge at which ``rst_n`` is high captures a request normally, and that request sees the
 cleared tables and the default seeds.
 

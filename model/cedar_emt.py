@@ -122,6 +122,8 @@ class CedarEmt:
         self.seeds = [self.size.default_seed(select) for select in range(3)]
         slots = self.size.slots
         self.tables = [[0] * (buckets * slots) for buckets in self.size.buckets]
+
+        # The clear writes go through the macro model too, so a fault armed on key 0 hits them.
         if self.fault and self.fault[0] == 0:
             self.tables = [[self.fault[1]] * len(table) for table in self.tables]
 

@@ -1,0 +1,28 @@
+# Cedar-EMT sign-off configuration, following the implementation
+include = "signoff/cedar_emt.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/cedar_emt.v"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/final.gds"
+
+# whole-word model, used by every simulation
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/emt_sram_fault.sv", "sim/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
