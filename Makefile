@@ -14,9 +14,9 @@ include tools/tools.mk
 
 RTL   = rtl/emt_pkg.sv $(filter-out rtl/emt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STAGE = flow/stage.sh
-FLOW_COMMON = flow/config.mk flow/setRC.tcl
+FLOW_COMMON = flow/config.mk flow/setRC.tcl $(LAYOUT_TOOL_FILES)
 
-.PHONY: synth synth-slots2 floorplan place image clean
+.PHONY: synth synth-slots2 floorplan place cts grt route final image clean
 
 # Synthesis
 synth:
@@ -58,6 +58,27 @@ place: floorplan
 	$(call step,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb flow/place.mk,do-3_place do-3_place.sdc,3_place.odb.def)
 	@$(STAGE) $(STAMPS)/place_report $(REPORTS)/place_timing.txt $(RESULTS)/3_place.odb flow/place_report.tcl -- \
 	  'RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) $(layout_script) flow/place_report.tcl'
+
+# Clock tree and timing repair
+CTS_HOOKS = flow/cts.mk flow/macro_clock_detach.tcl flow/cts.tcl flow/macro_clock.tcl flow/macro_rows.tcl
+
+cts: place
+	$(call step,4_1_cts,$(RESULTS)/3_place.odb constraints/func.sdc $(CTS_HOOKS),do-4_cts,4_cts.odb.def)
+
+# Global route, with repair on its wires
+grt: cts
+	$(call step,5_1_grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk flow/global_route.tcl flow/global_route_final.tcl)
+
+# Detailed route
+route: grt
+	$(call step,5_2_route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/route.mk)
+
+# Fillers, final database and DEF, extraction and GDS
+# The flow writes 6_final.def before it extracts, since extraction drops the router's patches.
+final: route
+	$(call step,5_3_fillcell,$(RESULTS)/5_2_route.odb flow/final.mk,do-5_route do-5_route.sdc,5_route.odb.def)
+	@$(STAGE) $(STAMPS)/6_final $(RESULTS)/6_final.gds $(RESULTS)/5_route.odb flow/final.mk $(FLOW_COMMON) -- \
+	  '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds'
 
 # Picture of the placed block
 image: place
