@@ -125,3 +125,38 @@ check-bank-groups:
 
 check-faults:
 	@for fault in $(FAULTS); do FLOW_HOME=$(FLOW_HOME) python3 tests/faults/$$fault.py || exit 1; done
+
+# Continuous integration
+# The function checks and the layout run side by side. The layout goes through detailed routing,
+# and sign-off then holds the routed block to its constraints, macros, grid, wiring and slack;
+# a miss fails unless signoff/pending lists it.
+SIGNOFF     ?= signoff
+CONFIG       = signoff/cedar_emt.toml
+SIGNOFF_OUT  = build/signoff
+ROUTED_DEF   = $(RESULTS)/6_final.def
+
+.PHONY: ci ci-function ci-layout signoff
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	python3 model/make_vectors.py --check
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+	$(MAKE) xcheck xcheck-bad
+
+ci-layout:
+	$(MAKE) final
+	$(MAKE) equivalence
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/ci-early
+	$(MAKE) check-floorplan check-slvt check-bank-groups
+	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF)
+	$(SIGNOFF) run $(CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci-layout
+
+# Sign-off from a clean checkout: every check, then the project's own
+signoff:
+	$(MAKE) final
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/cedar_emt
+	$(MAKE) xcheck check-floorplan check-slvt
+	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/slow.spef
+	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF)

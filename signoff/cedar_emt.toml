@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/cedar_emt.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+def = "build/flow/results/asap7/cedar_emt/base/6_final.def"
+gds = "build/flow/results/asap7/cedar_emt/base/6_final.gds"
 
 # whole-word model, used by every simulation
 [[macro]]
