@@ -127,7 +127,7 @@ check-faults:
 	@for fault in $(FAULTS); do FLOW_HOME=$(FLOW_HOME) python3 tests/faults/$$fault.py || exit 1; done
 
 # Continuous integration
-# The function checks and the layout run side by side. The layout goes through detailed routing,
+# The function checks run first, then the layout. The layout goes through detailed routing,
 # and sign-off then holds the routed block to its constraints, macros, grid, wiring and slack;
 # a miss fails unless signoff/pending lists it.
 SIGNOFF     ?= signoff
@@ -137,8 +137,12 @@ ROUTED_DEF   = $(RESULTS)/6_final.def
 
 .PHONY: ci ci-function ci-layout signoff
 
+# The flow's own make runs several steps in one call, which race under a parallel make.
+.NOTPARALLEL:
+
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) ci-function
+	$(MAKE) ci-layout
 
 ci-function:
 	python3 model/make_vectors.py --check
@@ -158,5 +162,5 @@ signoff:
 	$(MAKE) final
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/cedar_emt
 	$(MAKE) xcheck check-floorplan check-slvt
-	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/slow.spef
+	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/SS.spef
 	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF)

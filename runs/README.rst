@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at SS with 5% OCV. Records of each run are
+in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``01_trial_synthesis``
+     - synthesis
+     - -72 (estimate)
+     - -214
+     - not timed
+     - n/a
+     - n/a
+     - 8,516
+   * - ``02_first_placement``
+     - detailed placement
+     - +40 (ideal clocks)
+     - 0
+     - +10.6 (ideal clocks)
+     - 4,727 (trial route)
+     - n/a
+     - 9,950
+   * - ``03_global_route``, first
+     - global route
+     - -107 (route estimate)
+     - not kept
+     - not kept
+     - 3,521
+     - n/a
+     - not kept
+   * - ``03_global_route``, fourth
+     - global route
+     - +46 (route estimate)
+     - 0
+     - not kept
+     - 49
+     - n/a
+     - not kept
+   * - ``04_routed``
+     - GDS
+     - +1.8 (sign-off)
+     - 0
+     - -10.6 SS, -6.0 FF (sign-off)
+     - 0
+     - 0
+     - 11,613
