@@ -23,7 +23,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - One ungated, reset-cleared select flag per group. Every OR of the return crossbar takes the
        word ANDed with the flag.
      - Bench run ``test=groups``: back-to-back lookups to different groups of one half in both
-       ways and the overflow table. Not yet run.
+       ways and the overflow table. Passes in sign-off's bench check. With the flag ANDs taken out of a copy of the return unit, the groups, ecc, vectors and random runs fail.
    * - R2
      - The clear sweep passed fan-out and mouth registers whose control bits reset cleared, and a
        row counter under synchronous reset could not count. A 300-cycle reset wrote no row.
@@ -32,7 +32,7 @@ names the test or run that must show the fix, and its outcome on the design as i
        outside reset. Reset clears only the valid bits and the write stage. 13 + 256 = 269 cycles
        fit in 300.
      - Bench run ``test=reset``: random start state, reset of exactly 300 cycles, READ of rows 0,
-       255 and a random row of every table, LOOKUP in the first cycle after reset. Not yet run.
+       255 and a random row of every table, LOOKUP in the first cycle after reset. Passes in sign-off's bench check.
    * - R3
      - A synchronous reset does not reach registers behind a closed clock gate. Seeds and a staged
        head survive reset, and a valid flop behind its own gate can give a spurious ``res_valid``.
@@ -41,7 +41,7 @@ names the test or run that must show the fix, and its outcome on the design as i
        its own stage's gate.
      - Bench run ``test=reset``: SEED and WRITE_HEAD, reset in mid-traffic, then LOOKUP and
        WRITE_KEY in the first cycles after it. Four-state simulation with no unknown control output
-       after reset. Not yet run.
+       after reset. Both pass. A four-state run that starts in reset leaves the macros unknown, because the sweep's row counter has no known value there; two-state and random starts clear every row.
    * - R4
      - Malformed beats were let through: HEAD, HEAD, KEY, KEY dropped the first head silently, an
        overflow bucket of 300 at ``SLOTS`` = 4 was truncated to 44 and written, and a slot of 3 at
@@ -50,7 +50,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - Error result and no change for a bucket beyond the table, a slot at or above ``SLOTS`` and a
        hash select above 2. A second WRITE_HEAD replaces the staged one and flags the discard.
      - Bench run ``test=malformed``: each malformed beat, with the tables and seeds read back.
-       Not yet run.
+       Passes in sign-off's bench check.
    * - R5
      - A double error that includes a slot's hint bit hides the hint, so a key held in the overflow
        table misses with no reissue.
@@ -58,7 +58,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - A slot with an uncorrectable error counts as hinted.
      - Bench run ``test=ecc``: entry in overflow, hint in one way-0 slot, double error there that
        includes the hint bit. The lookup must hit in overflow and report the uncorrectable slot.
-       Not yet run.
+       Passes. With the uncorrectable term taken out of a copy of the slot compare, the ecc and vectors runs fail.
    * - R6
      - The kit's fakeram_256x128 model ORs a write into the old word and starts at X, so overwrites,
        deletes and cuckoo moves fail, and the sweep leaves rows at X.
@@ -66,7 +66,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - The project's own model of fakeram_256x128 writes whole words and is used by every
        simulation, RTL and netlist, and is named as the macro's model for sign-off.
      - Bench run ``test=config``: overwrite with another key, delete, hint set then cleared.
-       Gate-level runs on the same model. Not yet run.
+       Gate-level runs on the same model. The bench run passes; gate-level runs have not been made yet.
    * - R7
      - Utilization of 62% was taken over the spine while the pin channels were keep-outs outside
        the halos, so the area that macros and halos leave was larger and the design sat at 34%.
@@ -74,7 +74,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - The pin channel is part of the macro halo (6 um on the pin edge, 1 um elsewhere), and the 62%
        is taken over the spine.
      - Floorplan check in CI computes utilization from the placed design with these halos and fails
-       outside 62% plus or minus 2 points. Not yet run.
+       outside 62% plus or minus 2 points. Passes at 60.6% (``runs/02_first_placement.rst``).
    * - R8
      - The per-stage budget of 620 ps left out OCV and the scan flop's clock to QN of 73 to 94 ps at
        SS.
@@ -82,7 +82,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - Budget restated as about 560 ps after flop, setup, uncertainty and OCV. The SEC-DED correct
        and compare stage is timed against it first.
      - Placed timing at SS with scan flops, clock gates, OCV and uncertainty, worst path of each
-       unit, in runs/. Not yet run.
+       unit, in runs/. Placed worst stage +40 ps in the probe (``runs/02_first_placement.rst``); routed setup +1.8 ps at SS by sign-off.
    * - R9
      - With both rows in R0 and MY, the north macros' clock and control pins sit 84 um up a keep-out
        channel. The unbuffered clock branch breaks the macro's slew table, and about 1,260 inputs
@@ -91,7 +91,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - North row in R180 and MX, so that clock and control pins face the spine. The read data then
        lies up to 86 um away, inside the read stage.
      - Floorplan check holds the orientations. Clock report of macro clock pin arrival and slew at
-       SS and FF. Not yet run.
+       SS and FF. The floorplan check passes on the orientations, and the macro clock arrivals at SS and FF are in ``runs/04_routed.rst``.
    * - R10
      - Macro inputs need 55 ps of hold with the derate plus 8 ps of uncertainty, while a mouth
        register gives about 30 ps at FF, so some 2,700 nets need hold padding.
@@ -99,7 +99,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - Macro clock pins on their own leaf buffers, clocked about 40 ps ahead of the mouth
        registers, set by the clock-tree hook and measured at every corner.
      - Hold slack at the macro input pins at FF and SS after the tree, and the count of hold
-       buffers, in runs/. Not yet run.
+       buffers, in runs/. Hold at SS still misses by 10.6 ps on 69 endpoints, on the macro read data of the far pairs (``runs/04_routed.rst``); open.
    * - S1
      - A valid WRITE_HEAD is staged and its WRITE_KEY never comes. A later WRITE_HEAD naming an
        overflow bucket of 300 is rejected and changes nothing, so the old head stays staged, and the
@@ -109,4 +109,4 @@ names the test or run that must show the fix, and its outcome on the design as i
      - Every WRITE_HEAD, malformed ones included, drops a staged head and flags the discard, so the
        WRITE_KEY after a rejected head gets the nothing-staged error.
      - Directed case and bench run ``test=malformed``: valid head, malformed head, WRITE_KEY, then
-       a lookup of the old entry. Not yet run.
+       a lookup of the old entry. Case ``rejected_head_keeps_entry`` passes; with the stage kept on a malformed head, the vectors and malformed runs fail.

@@ -150,7 +150,9 @@ outside reset. The fan-out and mouth control bits carry this sweep and are there
 
 The minimum length follows from the sweep. From any start state, the writes in flight drain within
 13 cycles (the overflow access at edge 13 is the last), and the next 256 cycles write every row, so
-269 cycles clear every macro and 300 leave a margin of 31.
+269 cycles clear every macro and 300 leave a margin of 31. Note that this holds for any
+start value of the counter, which is why it needs no reset of its own. In a four-state simulation
+that starts in reset, however, the counter stays unknown and the first reset clears no row.
 
 A clock gate never passes the edge that a synchronous reset needs while it is closed, so every
 ``emt_clock_gate`` opens while reset is held or ``scan_en`` is high, and no valid flop sits behind
