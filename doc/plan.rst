@@ -44,6 +44,11 @@ compare and return widths halve.
      - 256 / 512
      - 1,024
 
+Trial synthesis gave 48,109 cells (19,065 flops) at ``SLOTS`` = 4 and 41,126 (16,434 flops) at 2,
+before scan. Two slots take only 14% off, because the read-data capture registers, the key
+pipeline and the reorder buffer keep their size, and 4 comes nearer the planned 75,000 cells, so
+``SLOTS`` is 4.
+
 The SEC-DED code is an extended Hamming code, which fits the 120 data bits exactly: 127 positions
 hold 120 data and 7 check bits, and an eighth bit gives overall parity.
 

@@ -21,6 +21,36 @@ clocks:
    u_result   81.3  rst_n -> u_result.res_data[112]
    u_request 114.7  rst_n -> u_request.capture_valid
 
+The worst path of each unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Slack (ps)
+   * - u_probe (syndrome to READ data)
+     - 40.0
+   * - u_result (rst_n to res_data)
+     - 81.3
+   * - u_request
+     - 114.7
+   * - u_reorder
+     - 121.6
+   * - u_fanout
+     - 136.2
+   * - way_return
+     - 201.2
+   * - north row pairs
+     - 219.9
+   * - south row pairs
+     - 220.8
+   * - u_hash
+     - 254.3
+   * - top-level cells
+     - 279.2
+   * - u_overflow_return
+     - 349.9
+
 Hold was +10.6 ps before the tree. SLVT was 1.1% of the placed cells.
 
 A trial global route on this placement, outside the flow, overflowed by 4,727 tracks, all
