@@ -16,7 +16,7 @@ RTL   = rtl/emt_pkg.sv $(filter-out rtl/emt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STAGE = flow/stage.sh
 FLOW_COMMON = flow/config.mk flow/setRC.tcl $(LAYOUT_TOOL_FILES)
 
-.PHONY: synth synth-slots2 floorplan place cts grt route final image clean
+.PHONY: synth synth-slots2 floorplan place cts grt route final image images clean
 
 # Synthesis
 synth:
@@ -79,11 +79,20 @@ final: route
 	$(call step,5_3_fillcell,$(RESULTS)/5_2_route.odb flow/final.mk,do-5_route do-5_route.sdc,5_route.odb.def)
 	@$(STAGE) $(STAMPS)/6_final $(RESULTS)/6_final.gds $(RESULTS)/5_route.odb flow/final.mk $(FLOW_COMMON) -- \
 	  '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds'
+	@$(STAGE) $(STAMPS)/route_report $(REPORTS)/route_timing.txt $(RESULTS)/6_final.odb flow/route_report.tcl -- \
+	  'RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) $(layout_script) flow/route_report.tcl'
 
-# Picture of the placed block
+# Pictures of the placed and the routed block, and of the congestion after the repairs on global routes
+draw = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads $(THREADS) \
+  -exit flow/image.tcl
+
 image: place
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  IMAGE_FILE=$(FLOW_BUILD)/cedar_emt_place.png openroad -no_init -no_splash -exit flow/image.tcl
+	IMAGE_DEF=$(RESULTS)/3_place.odb.def IMAGE_FILE=$(FLOW_BUILD)/cedar_emt_place.png $(draw)
+
+images: image final
+	IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/cedar_emt_route.png $(draw)
+	python3 flow/congestion_image.py $(REPORTS)/congestion_post_repair_timing.rpt $(RESULTS)/4_cts.odb.def \
+	  $(FLOW_BUILD)/cedar_emt_congestion.png
 
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)

@@ -91,11 +91,13 @@ foreach row {north south} {
     } else {
       set y [expr {[[$west getBBox] yMin] - $inside - [$master getHeight]}]
     }
+    # Nets are named apart from the cells, because a SPEF node such as NET:12 reads as a pin
+    # where an instance has the net's name.
     set name macro_clock_${row}_$pair
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
     $leaf setSigType CLOCK
     [$buffer findITerm Y] connect $leaf
     foreach pin $pins {
@@ -106,7 +108,7 @@ foreach row {north south} {
     foreach stage {repeater branch} {
       set cell [odb::dbInst_create $block $master ${name}_$stage]
       $cell setPlacementStatus PLACED
-      set wire [odb::dbNet_create $block ${name}_$stage]
+      set wire [odb::dbNet_create $block ${name}_${stage}_net]
       $wire setSigType CLOCK
       [$cell findITerm Y] connect $wire
       $sink connect $wire
@@ -130,7 +132,7 @@ foreach row {north south} {
     }
     foreach object [list $name ${name}_repeater ${name}_branch] {
       set_dont_touch [get_cells $object]
-      set_dont_touch [get_nets $object]
+      set_dont_touch [get_nets ${object}_net]
     }
 
     dict set leaves $row,$pair [list $name $clock_pins]

@@ -41,7 +41,9 @@ proc split_points {points limit} {
                  [split_points [lrange $sorted $half end] $limit]]
 }
 
-# A buffer at the middle of its group, driving a new net that takes the group's pins
+# A buffer at the middle of its group, driving a new net that takes the group's pins. The net gets
+# a name of its own, because a SPEF node name such as NET:12 reads as a pin where an instance has
+# the net's name.
 proc drive_group {block master name group} {
   set xs [lmap point $group {lindex $point 1}]
   set ys [lmap point $group {lindex $point 2}]
@@ -50,7 +52,7 @@ proc drive_group {block master name group} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm Y] connect $net
   foreach point $group {
     set iterm [lindex $point 0]
