@@ -55,3 +55,11 @@ in this folder.
      - 0
      - 0
      - 11,613
+   * - ``05_post_route_repair``
+     - GDS
+     - +30.3 (sign-off)
+     - 0
+     - +21.6 SS, +8.7 FF (sign-off)
+     - 48 (adjusted capacity only)
+     - 0
+     - 11,730
