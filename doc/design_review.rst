@@ -99,7 +99,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - Macro clock pins on their own leaf buffers, clocked about 40 ps ahead of the mouth
        registers, set by the clock-tree hook and measured at every corner.
      - Hold slack at the macro input pins at FF and SS after the tree, and the count of hold
-       buffers, in runs/. Hold at SS still misses by 10.6 ps on 69 endpoints, on the macro read data of the far pairs (``runs/04_routed.rst``); open.
+       buffers, in runs/. The macro clocks lead their mouth registers by 44 to 88 ps at FF and 76 to 145 ps at SS, and sign-off hold is +21.6 ps at SS and +8.7 ps at FF after repair on the routed wires (``runs/05_post_route_repair.rst``), with 12,309 hold buffers in all.
    * - S1
      - A valid WRITE_HEAD is staged and its WRITE_KEY never comes. A later WRITE_HEAD naming an
        overflow bucket of 300 is rejected and changes nothing, so the old head stays staged, and the
