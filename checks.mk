@@ -153,7 +153,8 @@ ci-layout:
 	$(MAKE) final
 	$(MAKE) equivalence
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/ci-early
-	$(MAKE) check-floorplan check-slvt check-bank-groups
+	$(MAKE) check-floorplan check-bank-groups
+	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF)
 	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF)
 	$(SIGNOFF) run $(CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci-layout
 
@@ -161,6 +162,7 @@ ci-layout:
 signoff:
 	$(MAKE) final
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/cedar_emt
-	$(MAKE) xcheck check-floorplan check-slvt
+	$(MAKE) xcheck check-floorplan
+	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF)
 	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/SS.spef
 	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF)
