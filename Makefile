@@ -60,7 +60,8 @@ place: floorplan
 	  'RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) $(layout_script) flow/place_report.tcl'
 
 # Clock tree and timing repair
-CTS_HOOKS = flow/cts.mk flow/macro_clock_detach.tcl flow/cts.tcl flow/macro_clock.tcl flow/macro_rows.tcl
+CTS_HOOKS = flow/cts.mk flow/macro_clock_detach.tcl flow/cts.tcl flow/macro_clock.tcl flow/macro_rows.tcl \
+            flow/scan_restitch.tcl
 
 cts: place
 	$(call step,4_1_cts,$(RESULTS)/3_place.odb constraints/func.sdc $(CTS_HOOKS),do-4_cts,4_cts.odb.def)

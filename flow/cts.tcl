@@ -1,5 +1,6 @@
 # After the clock tree
 source [file join [file dirname [info script]] macro_clock.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # Constraints with the built tree
 # The port budgets count from the mean clock arrival at the registers, which is known only now.
