@@ -106,9 +106,9 @@ CHECK_START ?= $(RESULTS)/2_floorplan.odb.def
 CHECK_SLVT  ?= $(CHECK_DEF)
 CHECK_SPEF  ?=
 check_layout = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 2 -exit
-FAULTS = macro_turned pin_on_east_edge chain_cut wire_on_m8 slvt_heavy return_stage_added
+FAULTS = macro_turned pin_on_east_edge chain_cut wire_on_m8 slvt_heavy return_stage_added macro_clock_late
 
-.PHONY: check-floorplan check-slvt check-bank-groups check-faults
+.PHONY: check-floorplan check-slvt check-bank-groups check-clocks check-faults
 
 # These rules don't depend on the layout steps, so that a damaged copy is checked as it is.
 check-floorplan:
@@ -123,6 +123,17 @@ check-bank-groups:
 	DEF=$(CHECK_DEF) $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) OUTPUT=build/checks/bank_groups.rst \
 	  $(check_layout) scripts/bank_groups.tcl
 
+# Clock tree at the slow and the fast corner, each in a session of its own
+CLOCK_DEF  ?= $(RESULTS)/6_final.def
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+
+check-clocks:
+	@mkdir -p build/checks
+	for corner in SS FF; do \
+	  DEF=$(CLOCK_DEF) SPEF=$(subst CORNER,$$corner,$(CLOCK_SPEF)) CORNER=$$corner OUTPUT=build/checks/clocks_$$corner.txt \
+	    $(check_layout) scripts/clock_report.tcl || exit 1; \
+	done
+
 check-faults:
 	@for fault in $(FAULTS); do FLOW_HOME=$(FLOW_HOME) python3 tests/faults/$$fault.py || exit 1; done
 
@@ -134,6 +145,7 @@ SIGNOFF     ?= signoff
 CONFIG       = signoff/cedar_emt.toml
 SIGNOFF_OUT  = build/signoff
 ROUTED_DEF   = $(RESULTS)/6_final.def
+ROUTED_ORDER = $(RESULTS)/scan_chains_cts.txt
 
 .PHONY: ci ci-function ci-layout signoff
 
@@ -155,7 +167,8 @@ ci-layout:
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/ci-early
 	$(MAKE) check-floorplan check-bank-groups
 	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF)
-	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF)
+	$(MAKE) check-clocks
+	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF) SCAN_ORDER=$(ROUTED_ORDER)
 	$(SIGNOFF) run $(CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci-layout
 
 # Sign-off from a clean checkout: every check, then the project's own
@@ -165,4 +178,5 @@ signoff:
 	$(MAKE) xcheck check-floorplan
 	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF)
 	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/SS.spef
-	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF)
+	$(MAKE) check-clocks CLOCK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/CORNER.spef
+	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF) SCAN_ORDER=$(ROUTED_ORDER)

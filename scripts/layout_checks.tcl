@@ -27,21 +27,27 @@ proc flow_settings {names} {
   return $settings
 }
 
-# LEFs, optionally the slow-corner Liberty, then the DEF
+# LEFs, optionally one corner's Liberty (1 or SS for the slow one, FF for the fast one), then the DEF
 proc read_layout {def {liberty 0}} {
   if {![file readable $def]} {
     error "no DEF at $def"
   }
-  set settings [flow_settings {TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES}]
+  switch -- $liberty {
+    0 {set libraries {}}
+    1 - SS {set libraries SLOW_LIB_FILES}
+    FF {set libraries FAST_LIB_FILES}
+    default {error "no corner $liberty, only SS and FF"}
+  }
+  set settings [flow_settings [concat {TECH_LEF SC_LEF ADDITIONAL_LEFS} $libraries]]
   foreach lef [concat [dict get $settings TECH_LEF] [dict get $settings SC_LEF] \
                  [dict get $settings ADDITIONAL_LEFS]] {
     read_lef $lef
   }
-  if {$liberty} {
+  if {[llength $libraries]} {
     # The kit's SIMPLE libraries hold timing groups on output ports, which read_liberty reports
     # at every one.
     suppress_message STA 1212
-    foreach lib [dict get $settings SLOW_LIB_FILES] {
+    foreach lib [dict get $settings $libraries] {
       read_liberty $lib
     }
   }
