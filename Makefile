@@ -95,6 +95,60 @@ images: image final
 	python3 flow/congestion_image.py $(REPORTS)/congestion_post_repair_timing.rpt $(RESULTS)/4_cts.odb.def \
 	  $(FLOW_BUILD)/cedar_emt_congestion.png
 
+# Hand-off views
+# These rules read a routed block and build none, so that a kept block can be handed off as it is
+# (HANDOFF_RESULTS=FOLDER). Run 'make final' first for the block of this tree.
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF         ?= build/handoff
+HANDOFF_CORNERS  = SS TT FF
+HANDOFF_BAD      = build/handoff-test
+handoff_session  = RESULTS_DIR=$(HANDOFF_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) $(layout_script)
+
+.PHONY: handoff handoff-check handoff-check-bad
+
+# write_timing_model counts the driver of every input into its arcs, the clock's too, so the
+# timing views are written from a copy of the functional SDC without set_driving_cell. Each corner
+# gets a session of its own, because with several corners loaded a fast view can carry the slow
+# clock-to-output.
+handoff:
+	@mkdir -p $(HANDOFF)/logs
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/cedar_emt.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/cedar_emt.v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/cedar_emt.spef
+	cp constraints/func.sdc $(HANDOFF)/cedar_emt.sdc
+	VIEW_FILE=$(HANDOFF)/cedar_emt.lef $(handoff_session) flow/handoff_abstract.tcl \
+	  > $(HANDOFF)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
+	PIN_ORDER_FILE=$(HANDOFF)/pin_order.csv $(handoff_session) flow/pin_order.tcl \
+	  > $(HANDOFF)/logs/pin_order.log 2>&1 || { tail -20 $(HANDOFF)/logs/pin_order.log; exit 1; }
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/timing_model.sdc
+	! grep -q set_driving_cell $(HANDOFF)/timing_model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  CORNER=$$corner VIEW_SDC=$(HANDOFF)/timing_model.sdc VIEW_FILE=$(HANDOFF)/cedar_emt_$$corner.lib \
+	    $(handoff_session) flow/handoff_views.tcl > $(HANDOFF)/logs/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/timing_$$corner.log; exit 1; }; \
+	done
+
+handoff-check:
+	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_RESULTS)/6_final.def
+
+# Two damaged copies of the views must fail the check: one with a pin taken out of the abstract,
+# and one whose fast view is the slow one, which is what a session with both corners loaded can
+# write. Unchanged views are linked, not copied.
+handoff_copy = rm -rf $(1) && mkdir -p $(1) && ln -s $(abspath $(wildcard $(HANDOFF)/*)) $(1)/
+
+handoff-check-bad:
+	$(call handoff_copy,$(HANDOFF_BAD)/pin)
+	rm $(HANDOFF_BAD)/pin/cedar_emt.lef
+	sed '/^  PIN res_data\[5\]$$/,/^  END res_data\[5\]$$/d' $(HANDOFF)/cedar_emt.lef > $(HANDOFF_BAD)/pin/cedar_emt.lef
+	! grep -q 'PIN res_data\[5\]' $(HANDOFF_BAD)/pin/cedar_emt.lef
+	! python3 scripts/check_handoff.py $(HANDOFF_BAD)/pin $(HANDOFF_RESULTS)/6_final.def > $(HANDOFF_BAD)/pin.log
+	grep 'LEF pins differ from the netlist: missing res_data\[5\]$$' $(HANDOFF_BAD)/pin.log
+	$(call handoff_copy,$(HANDOFF_BAD)/corner)
+	rm $(HANDOFF_BAD)/corner/cedar_emt_FF.lib
+	cp $(HANDOFF)/cedar_emt_SS.lib $(HANDOFF_BAD)/corner/cedar_emt_FF.lib
+	! python3 scripts/check_handoff.py $(HANDOFF_BAD)/corner $(HANDOFF_RESULTS)/6_final.def > $(HANDOFF_BAD)/corner.log
+	grep 'clock-to-output of 128 res_data bits is not smaller at FF than at SS' $(HANDOFF_BAD)/corner.log
+
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)
 

@@ -1,0 +1,236 @@
+Cedar-EMT integration notes
+===========================
+
+Cedar-EMT is one flat ASAP7 block with one clock, ``clk`` at 740.7 ps (1.35 GHz), and 36
+fakeram_256x128 macros. The key builder drives its request bus on the west edge and it returns
+results to the action stage on the east edge, exactly 28 cycles later (Cedar-EMT interface, Timing of a
+beat). These notes are for the switch top level, which places the block as a hard macro from the
+views below.
+
+Every figure here was read from one of two runs on the routed block of the run record "Net names
+and repair after the detailed route" (the DEF with SHA-256 e4efe806...02ed). The first is the
+hand-off run, ``make handoff`` and ``make handoff-check`` on that block. The second is a whole
+sign-off run on the same DEF, whose only failing check was ``record``, because the run table has
+no row for it yet.
+
+Views
+-----
+
+``make final handoff`` writes the views into ``build/handoff/``. To hand off a block that was kept
+elsewhere, give its results folder as ``HANDOFF_RESULTS=FOLDER``. The hand-off rules read that
+block and build nothing. ``make handoff-check`` then checks the views against the netlist and the
+routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``cedar_emt.gds``
+     - the final layout
+   * - ``cedar_emt.lef``
+     - abstract at the die outline, with the signal pins, the supply pins and obstructions
+   * - ``cedar_emt_SS.lib``, ``cedar_emt_TT.lib``, ``cedar_emt_FF.lib``
+     - timing models of the functional mode, one per corner
+   * - ``cedar_emt.v``
+     - the final netlist, flat
+   * - ``cedar_emt.spef``
+     - parasitics of the routed block
+   * - ``cedar_emt.sdc``
+     - the functional constraints that sign-off read
+   * - ``timing_model.sdc``
+     - the same constraints without ``set_driving_cell``, from which the timing models were written
+   * - ``pin_order.csv``
+     - every signal port with its edge, layer and centre in um, in order along each edge
+
+The kit has one set of extraction rules, so one SPEF serves every corner. Sign-off's own
+extraction of this block gave 302.06 pF of wire capacitance at SS, TT and FF alike.
+
+``cedar_emt.sdc`` sources the sign-off helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+so it can only be read where that helper is installed. The budgets it sets are listed under Port
+budgets below.
+
+Outline and pins
+----------------
+
+The outline is 426.978 by 208.44 um, and the abstract gives exactly that SIZE. It obstructs M1 to
+M9 over the whole outline, so the top can route nothing across the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span
+   * - west
+     - ``req_valid``, ``req_data[0]`` to ``req_data[127]``
+     - M4
+     - y = 85.98 to 122.46 um, in that order upwards
+   * - east
+     - ``res_valid``, ``res_data[0]`` to ``res_data[127]``
+     - M4
+     - the same y as the west pins, bit for bit
+   * - south
+     - ``rst_n``, ``clk``, ``scan_en``
+     - M3
+     - x = 211.473, 213.489 and 215.469 um, in the overflow pair's channel
+   * - south
+     - ``scan_in[i]`` and ``scan_out[i]`` side by side
+     - M3
+     - x = 19.737 to 407.241 um, two chains at each of the other eight channel mouths
+   * - north
+     - none
+     -
+     -
+
+The bus pins stand 0.288 um apart, with eight steps of 0.24 um. For example ``req_data[0]`` is
+centred at (0.042, 86.268) and ``res_data[0]`` at (426.936, 86.268). ``pin_order.csv`` holds every
+position.
+
+Supply
+------
+
+VDD and VSS are pins on M9 only. Each net has 20 stripes, 1.6 um wide and running the full height
+of the block at a pitch of 21.6 um. VDD stripes are centred at x = 7.2 + 21.6 k um and VSS stripes
+at x = 4.0 + 21.6 k um, for k = 0 to 19. The top must connect both nets to all 40 stripes.
+
+Note that the stripes reach 9 nm past the north and south edges (y = -0.009 to 208.449 um) in both
+the layout and the abstract. Anything that the top places against those edges on M9 must allow for
+that, or continue the stripes with straps of its own.
+
+Sign-off's static IR check, with each net held ideal over its 20 stripes, gave a worst drop inside
+the block of 17.4 mV on VDD (2.49%) and 16.2 mV on VSS (2.31%) at TT and 0.70 V, for 288.8 mW in the
+workload test. The block was held to 3% per rail. The drop of the top's own grid up to the stripes
+adds to these figures. The macros' power comes only from their view, so sign-off marks power and
+IR drop as estimates.
+
+Clock
+-----
+
+There is one clock, ``clk``. The timing models count every arc from the block's ``clk`` pin, so
+they already contain the block's own clock tree. Each model also carries the tree as clock-tree
+delays on ``clk``. The minimum ends at the macro clock pins, which sit on leaves of their own ahead
+of the register tree (Cedar-EMT design plan, Clocking), and the maximum ends at a flop. Sign-off's
+mean arrival at the registers is the time from which the port budgets count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock-tree delay in the model, min to max (ps)
+     - Mean register arrival, sign-off (ps)
+   * - SS
+     - 143.6 to 324.0
+     - 309.1
+   * - TT
+     - 108.0 to 252.9
+     - 228.5
+   * - FF
+     - 86.8 to 212.3
+     - 183.9
+
+Model figures are the first points of their tables (no slew at ``clk``). The port registers lie
+within 23.6 ps of the mean at SS in sign-off.
+
+The top should balance its tree so that the block's registers are clocked together with the
+registers that drive and capture its buses, which means driving ``clk`` early by about the mean
+arrival above.
+
+Scan
+~~~~
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is low in
+functional mode, where sign-off holds it at 0 by case analysis, and high in scan shift, where
+``clk`` runs at 100 MHz. The timing models are of the functional mode alone. ``scan_en`` therefore
+has no arcs in them, while ``scan_in`` has setup and hold checks and ``scan_out`` has clock-to-output
+arcs at the functional clock. Shift must be timed at the top from the netlist and SPEF, with the
+shift constraints of the block (``constraints/shift.sdc``).
+
+Port budgets
+------------
+
+The block was closed to these budgets. Each delay counts from the mean clock arrival at the block's
+registers, and every minimum delay is 0. Every input is driven by a BUFx4_ASAP7_75t_L and every
+output is loaded with 6 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget of the top
+   * - ``req_valid``, ``req_data``
+     - functional
+     - input delay of 300 ps
+   * - ``res_valid``, ``res_data``
+     - functional
+     - output delay of 330 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - functional
+     - input delay of 296.3 ps (40% of 740.7 ps)
+   * - ``scan_out``
+     - functional
+     - output delay of 296.3 ps
+   * - every port
+     - scan shift
+     - 4,000 ps (40% of 10 ns)
+
+In other words, the top has 300 ps from the clock at its launching register to a request pin, and
+330 ps from a result pin to the setup of its capturing register.
+
+Corners
+-------
+
+The timing models are for three corners of the kit's LVT and SLVT cells. Each was written in a
+layout session of its own, with only that corner's libraries, the macro's view and the SPEF
+loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply, temperature
+     - ``res_data`` clock to output (ps)
+     - ``req_data`` setup, hold (ps)
+   * - SS
+     - 0.63 V, 100 C
+     - 349.1 to 409.2
+     - -68.9, 213.4
+   * - TT
+     - 0.70 V, 25 C
+     - 260.9 to 301.9
+     - -68.7, 168.2
+   * - FF
+     - 0.77 V, 0 C
+     - 211.0 to 241.4
+     - -65.6, 139.2
+
+The clock-to-output columns give the earliest and the latest of the 128 bits, and setup and hold
+the worst bit, all at the first points of the tables (no slew at ``clk`` or at the data pin, and
+the least load of each table). A
+negative setup means that a request bit may reach its pin after the edge reaches ``clk``, because
+the block's tree delays its registers.
+
+Each clock-to-output arc is written twice. The group with an ``sdf_cond`` holds the early times and
+the other one the late times, so a timer takes the first for hold and the second for setup. The
+setup and hold checks on the inputs carry the block's OCV derates (5%, and 10% on the macros), but
+the clock-to-output arcs and the clock-tree delays do not. Written without the derates, the SS
+model gave a setup of -149.4 ps instead of -130.1 ps on ``req_data[0]``, with the same
+clock-to-output.
+
+The macro has a typical view only (0.70 V, 25 C), which every corner uses. Sign-off therefore
+treats every path that touches a macro as an estimate. The port arcs begin and end at flops, so in
+these models only the minimum clock-tree delay, which ends at the macro clock pins, is such an
+estimate.
+
+The check
+---------
+
+``make handoff-check`` fails when a view is missing or empty, when the LEF's SIZE differs from
+the DEF's die, when the LEF, ``pin_order.csv`` or a timing model lists other ports than the netlist,
+when the supply pins are not on M9 alone, and when a ``res_data`` clock-to-output arc at FF is not
+smaller than at SS. The last of these catches a fast model written with the slow corner loaded as
+well, which then carries the slow clock-to-output and hides hold misses at the top.
+``make handoff-check-bad`` shows the check failing on a copy with one pin taken out of the abstract
+and on a copy whose fast model is the slow one.

@@ -1,0 +1,3 @@
+# Abstract of the routed block at its die outline
+read_db $::env(RESULTS_DIR)/6_final.odb
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
