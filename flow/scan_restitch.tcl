@@ -82,41 +82,10 @@ proc centre_of_bterm {bterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The load at a chain's end that leads to scan_out, through the port buffer and the inverter
-proc end_load {block chain} {
-  set bterm [$block findBTerm scan_out\[$chain\]]
-  set load [list bterm $bterm]
-  set net [$bterm getNet]
-  for {set step 0} {$step < 8} {incr step} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      error "nothing drives scan_out\[$chain\]"
-    }
-    set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      return $load
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      error "scan_out\[$chain\] is driven through [$inst getName], which is no buffer or inverter"
-    }
-    set load [list iterm $input]
-    set net [$input getNet]
-  }
-  error "no scan flop found behind scan_out\[$chain\]"
-}
-
-# Starts and ends of the chains as stitched
+# Starts of the chains as stitched
 set starts {}
-set ends {}
 dict for {chain flops} $chains {
   dict set starts $chain [[[lindex $flops 0] findITerm SI] getNet]
-  dict set ends $chain [end_load $block $chain]
 }
 
 # Old scan-in nets, whose buffers may be left without loads
@@ -136,8 +105,11 @@ puts $order "# Scan chains after the clock tree, with their flops in shift order
 puts $order "# Every scan flop inverts, and a chain of odd length ends in an inverter."
 dict for {chain flops} $chains {
   # Leaves of the chain, latest first
+  # The last flop stays last. Its output reaches scan_out through cells that synthesis and repair
+  # may share with functional loads, so that end of the chain is left as it is.
+  set last [lindex $flops end]
   set leaves {}
-  foreach inst $flops {
+  foreach inst [lrange $flops 0 end-1] {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
   set names [lsort -decreasing -command [list compare_arrival $arrivals] [dict keys $leaves]]
@@ -150,6 +122,7 @@ dict for {chain flops} $chains {
     lappend path {*}$part
     set from [centre_of [lindex $part end]]
   }
+  lappend path $last
 
   set net [dict get $starts $chain]
   dict unset old_nets [$net getName]
@@ -161,15 +134,6 @@ dict for {chain flops} $chains {
       set net [odb::dbNet_create $block [$inst getName]_QN]
       $qn connect $net
     }
-  }
-
-  # The chain's end, through its inverter where it has one
-  lassign [dict get $ends $chain] kind load
-  set old [$load getNet]
-  $load disconnect
-  $load connect $net
-  if {$old ne "NULL"} {
-    dict set old_nets [$old getName] 1
   }
 
   puts $order "chain $chain length [llength $path] scan_in\[$chain\] scan_out\[$chain\]"
