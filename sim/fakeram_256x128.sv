@@ -36,4 +36,17 @@ module fakeram_256x128 (
     end
   end
 
+  // access counts
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1) begin
+      emt_sram_fault::writes++;
+    end
+    else if (ce_in === 1'b1 && we_in === 1'b0) begin
+      emt_sram_fault::reads++;
+    end
+    else if (ce_in !== 1'b0) begin
+      emt_sram_fault::unknown++;
+    end
+  end
+
 endmodule

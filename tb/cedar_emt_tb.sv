@@ -12,6 +12,10 @@ module cedar_emt_tb;
   localparam int OVERFLOW_BUCKETS = 1 << OVERFLOW_BITS;
   localparam int ROWS = 256;
   localparam int WATCHDOG_EDGES = 40000;
+  localparam int WAY_EDGE = 5;
+  localparam int OVERFLOW_EDGE = 13;
+  localparam int WAY_MACROS = 32;
+  localparam int OVERFLOW_MACROS = 4;
 
   localparam logic [3:0] LOOKUP = 4'd1;
   localparam logic [3:0] WRITE_HEAD = 4'd2;
@@ -502,6 +506,90 @@ module cedar_emt_tb;
     end
   end
 
+  // macro accesses
+  // The reads and writes due at each coming edge are kept by edge number modulo the window. An
+  // edge is judged only once reset has started, and not in the 13 edges after a reset begins,
+  // where requests in flight may or may not reach the macros.
+  localparam int ACCESS_WINDOW = 32;
+  int access_reads [ACCESS_WINDOW] = '{default: 0};
+  int access_writes [ACCESS_WINDOW] = '{default: 0};
+  bit access_judged [ACCESS_WINDOW] = '{default: 1'b0};
+  bit reset_started = 1'b0;
+  bit reset_driven = 1'b0;
+  int access_edges = 0;
+
+  function automatic void expect_access(int unsigned edge_number, int reads, int writes);
+    access_reads[edge_number % ACCESS_WINDOW] += reads;
+    access_writes[edge_number % ACCESS_WINDOW] += writes;
+  endfunction
+
+  function automatic void plan_accesses(int unsigned capture, logic valid, logic [127:0] beat,
+                                        logic in_reset);
+    int unsigned farthest;
+    reset_started |= in_reset;
+    farthest = (capture + OVERFLOW_EDGE) % ACCESS_WINDOW;
+    access_reads[farthest] = 0;
+    access_writes[farthest] = 0;
+    access_judged[farthest] = reset_started;
+
+    if (in_reset && !reset_driven) begin
+      for (int unsigned late = capture; late < capture + OVERFLOW_EDGE; late++) begin
+        access_judged[late % ACCESS_WINDOW] = 1'b0;
+      end
+    end
+    reset_driven = in_reset;
+
+    // reset sweep
+    if (in_reset) begin
+      expect_access(capture + WAY_EDGE, 0, WAY_MACROS);
+      expect_access(capture + OVERFLOW_EDGE, 0, OVERFLOW_MACROS);
+      return;
+    end
+
+    // accepted requests
+    if (!valid || predicted[123]) begin
+      return;
+    end
+    case (beat[127:124])
+      LOOKUP: begin
+        expect_access(capture + WAY_EDGE, 2 * SLOTS, 0);
+        if (predicted[118]) begin
+          expect_access(capture + OVERFLOW_EDGE, SLOTS, 0);
+        end
+      end
+      READ: begin
+        expect_access(capture + ((beat[123:122] == 2'd2) ? OVERFLOW_EDGE : WAY_EDGE), 1, 0);
+      end
+      WRITE_KEY: begin
+        expect_access(capture + ((predicted[117:116] == 2'd2) ? OVERFLOW_EDGE : WAY_EDGE), 0, 1);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic void check_accesses();
+    int slot;
+    slot = edge_count % ACCESS_WINDOW;
+    if (access_judged[slot]) begin
+      access_edges++;
+      if (emt_sram_fault::reads != access_reads[slot]
+          || emt_sram_fault::writes != access_writes[slot] || emt_sram_fault::unknown != 0) begin
+        fail($sformatf("macros made %0d reads, %0d writes and %0d unknown accesses, %0d %s",
+                       emt_sram_fault::reads, emt_sram_fault::writes, emt_sram_fault::unknown,
+                       access_reads[slot], $sformatf("reads and %0d writes due",
+                                                     access_writes[slot])));
+      end
+    end
+    emt_sram_fault::reads = 0;
+    emt_sram_fault::writes = 0;
+    emt_sram_fault::unknown = 0;
+  endfunction
+
+  always @(negedge clk) begin
+    check_accesses();
+  end
+
   // driving one cycle
   int unsigned driven_edge = 0;
 
@@ -523,6 +611,7 @@ module cedar_emt_tb;
       expected_queue.push_back('{capture: capture, request: beat, result: predicted,
                                  measured: measuring});
     end
+    plan_accesses(capture, valid, beat, in_reset);
     driven_edge = capture;
   endtask
 
@@ -565,7 +654,8 @@ module cedar_emt_tb;
       if (expected_queue.size() != 0) begin
         fail($sformatf("%0d results never appeared", expected_queue.size()));
       end
-      $display("%0d results checked at edge %0d", results_checked, edge_count);
+      $display("%0d results checked at edge %0d, macro accesses at %0d edges", results_checked,
+               edge_count, access_edges);
       if (errors == 0) begin
         $display("BENCH PASS");
       end
