@@ -194,11 +194,16 @@ run_check bank_groups {
 
   # Timing at the slow corner
   set ::env(PLATFORM_DIR) [dict get [flow_settings PLATFORM_DIR] PLATFORM_DIR]
-  read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
-  source flow/setRC.tcl
   # A clock port that drives only a few pins has a tree behind it, so its clocks are propagated.
+  # The port budgets then count from the tree's mean arrival, as in sign-off, which the SDC's
+  # helper does only when clock_tree_built is set before the SDC is read.
   set clock_net [[$block findBTerm clk] getNet]
   set tree [expr {[llength [$clock_net getITerms]] < 16}]
+  if {$tree} {
+    set ::clock_tree_built 1
+  }
+  read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+  source flow/setRC.tcl
   if {$tree} {
     set_propagated_clock [all_clocks]
   }
