@@ -87,9 +87,10 @@ run_check clock_report {
   # Macro clock pins and their lead over the mouth registers
   # The lead is the mouth registers' mean clock arrival less the macro's, each the mean of its
   # early and late arrival, so that OCV counts on neither side.
-  lappend lines "" [format "%-6s %4s %-5s %9s %9s %7s %9s" row pair side early late slew lead]
+  lappend lines "" [format "%-6s %4s %-5s %9s %9s %7s %9s %9s" row pair side early late slew lead "hold in"]
   set leads {}
   set slews {}
+  set holds {}
   dict for {key inst} $macros {
     lassign [split $key ,] row pair side
     set clock_pin [get_pins [$inst getName]/clk]
@@ -101,10 +102,25 @@ run_check clock_report {
     set mouth_arrival [mean [lmap pin $mouths {expr {([early $pin] + [late $pin]) / 2.0}}]]
     set lead [expr {$mouth_arrival - $macro_arrival}]
     set slew [get_property $clock_pin slew_max_rise]
+    # Worst hold slack over the macro's inputs
+    set hold ""
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_full_name $pin] eq [get_full_name $clock_pin]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && ($hold eq "" || $slack < $hold)} {
+        set hold $slack
+      }
+    }
+    if {$hold eq ""} {
+      error "no input of [$inst getName] has a hold slack"
+    }
     lappend leads $lead
     lappend slews $slew
-    lappend lines [format "%-6s %4d %-5s %9.1f %9.1f %7.1f %9.1f" $row $pair $side [early $clock_pin] \
-                     [late $clock_pin] $slew $lead]
+    lappend holds $hold
+    lappend lines [format "%-6s %4d %-5s %9.1f %9.1f %7.1f %9.1f %9.1f" $row $pair $side [early $clock_pin] \
+                     [late $clock_pin] $slew $lead $hold]
     if {$lead <= 0} {
       lappend failures "[$inst getName] is clocked [format %.1f [expr {-$lead}]] ps after its mouth registers"
     }
@@ -112,8 +128,9 @@ run_check clock_report {
       lappend failures "[$inst getName]/clk has a slew of [format %.1f $slew] ps, over $macro_slew_limit"
     }
   }
-  lappend lines "" [format "macro clock lead %.1f to %.1f ps, slew at most %.1f ps" \
-                      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [tcl::mathfunc::max {*}$slews]]
+  lappend lines "" [format "macro clock lead %.1f to %.1f ps, slew at most %.1f ps, input hold slack at least %.1f ps" \
+                      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [tcl::mathfunc::max {*}$slews] \
+                      [tcl::mathfunc::min {*}$holds]]
 
   set report [join $lines \n]
   puts $report
