@@ -16,7 +16,7 @@ RTL   = rtl/emt_pkg.sv $(filter-out rtl/emt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STAGE = flow/stage.sh
 FLOW_COMMON = flow/config.mk flow/setRC.tcl $(LAYOUT_TOOL_FILES)
 
-.PHONY: synth synth-slots2 floorplan place cts grt route final image images clean
+.PHONY: synth synth-slots2 floorplan place cts grt route final image images picture clean
 
 # Synthesis
 synth:
@@ -95,6 +95,10 @@ images: image final
 	python3 flow/congestion_image.py $(REPORTS)/congestion_post_repair_timing.rpt $(RESULTS)/4_cts.odb.def \
 	  $(FLOW_BUILD)/cedar_emt_congestion.png
 
+# The README's picture, a third of the routed image's size
+picture: images
+	convert $(FLOW_BUILD)/cedar_emt_route.png -resize 746x doc/images/cedar_emt.png
+
 # Hand-off views
 # These rules read a routed block and build none, so that a kept block can be handed off as it is
 # (HANDOFF_RESULTS=FOLDER). Run 'make final' first for the block of this tree.
@@ -123,7 +127,8 @@ handoff:
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/timing_model.sdc
 	! grep -q set_driving_cell $(HANDOFF)/timing_model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$corner VIEW_SDC=$(HANDOFF)/timing_model.sdc VIEW_FILE=$(HANDOFF)/cedar_emt_$$corner.lib \
+	  env CORNER=$$corner VIEW_SDC=$(HANDOFF)/timing_model.sdc VIEW_FILE=$(HANDOFF)/cedar_emt_$$corner.lib \
+	    $$(test $$corner = SS && echo RESOLVED_SDC=$(HANDOFF)/cedar_emt_resolved.sdc) \
 	    $(handoff_session) flow/handoff_views.tcl > $(HANDOFF)/logs/timing_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/timing_$$corner.log; exit 1; }; \
 	done

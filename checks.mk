@@ -180,3 +180,4 @@ signoff:
 	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/SS.spef
 	$(MAKE) check-clocks CLOCK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/CORNER.spef
 	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF) SCAN_ORDER=$(ROUTED_ORDER)
+	$(MAKE) handoff handoff-check

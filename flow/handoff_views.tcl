@@ -24,3 +24,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name cedar_emt_$corner $::env(VIEW_FILE)
+
+# The SDC as the timer holds it, with the helper's budgets written out as plain numbers
+if {[info exists ::env(RESOLVED_SDC)]} {
+  write_sdc -no_timestamp $::env(RESOLVED_SDC)
+}
