@@ -7,11 +7,9 @@ results to the action stage on the east edge, exactly 28 cycles later (Cedar-EMT
 beat). These notes are for the switch top level, which places the block as a hard macro from the
 views below.
 
-Every figure here was read from one of two runs on the routed block of the run record "Net names
-and repair after the detailed route" (the DEF with SHA-256 e4efe806...02ed). The first is the
-hand-off run, ``make handoff`` and ``make handoff-check`` on that block. The second is a whole
-sign-off run on the same DEF, whose only failing check was ``record``, because the run table has
-no row for it yet.
+Every figure here was read from two runs on the routed block of the run record "Scan chains in
+clock order" (``runs/07_scan_restitch.rst``). The first is the whole sign-off run on that block,
+which gave SIGNOFF PASS. The second is ``make handoff`` and ``make handoff-check`` on the same block.
 
 Views
 -----
@@ -38,17 +36,20 @@ routed DEF.
      - parasitics of the routed block
    * - ``cedar_emt.sdc``
      - the functional constraints that sign-off read
+   * - ``cedar_emt_resolved.sdc``
+     - the same constraints as the timer holds them at SS, with the budgets written as plain
+       numbers and without ``set_driving_cell``
    * - ``timing_model.sdc``
      - the same constraints without ``set_driving_cell``, from which the timing models were written
    * - ``pin_order.csv``
      - every signal port with its edge, layer and centre in um, in order along each edge
 
 The kit has one set of extraction rules, so one SPEF serves every corner. Sign-off's own
-extraction of this block gave 302.06 pF of wire capacitance at SS, TT and FF alike.
+extraction of this block gave 332.42 pF of wire capacitance at SS, TT and FF alike.
 
 ``cedar_emt.sdc`` sources the sign-off helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
-so it can only be read where that helper is installed. The budgets it sets are listed under Port
-budgets below.
+so it can only be read where that helper is installed. ``cedar_emt_resolved.sdc`` needs no helper.
+The budgets are listed under Port budgets below.
 
 Outline and pins
 ----------------
@@ -100,7 +101,7 @@ the layout and the abstract. Anything that the top places against those edges on
 that, or continue the stripes with straps of its own.
 
 Sign-off's static IR check, with each net held ideal over its 20 stripes, gave a worst drop inside
-the block of 17.4 mV on VDD (2.49%) and 16.2 mV on VSS (2.31%) at TT and 0.70 V, for 288.8 mW in the
+the block of 18.2 mV on VDD (2.60%) and 17.3 mV on VSS (2.47%) at TT and 0.70 V, for 289.3 mW in the
 workload test. The block was held to 3% per rail. The drop of the top's own grid up to the stripes
 adds to these figures. The macros' power comes only from their view, so sign-off marks power and
 IR drop as estimates.
@@ -121,17 +122,17 @@ mean arrival at the registers is the time from which the port budgets count.
      - Clock-tree delay in the model, min to max (ps)
      - Mean register arrival, sign-off (ps)
    * - SS
-     - 143.6 to 324.0
-     - 309.1
+     - 149.4 to 321.4
+     - 306.0
    * - TT
-     - 108.0 to 252.9
-     - 228.5
+     - 113.3 to 244.6
+     - 224.3
    * - FF
-     - 86.8 to 212.3
-     - 183.9
+     - 91.3 to 203.3
+     - 179.3
 
 Model figures are the first points of their tables (no slew at ``clk``). The port registers lie
-within 23.6 ps of the mean at SS in sign-off.
+within 28.0 ps of the mean at SS in sign-off.
 
 The top should balance its tree so that the block's registers are clocked together with the
 registers that drive and capture its buses, which means driving ``clk`` early by about the mean
@@ -195,16 +196,16 @@ loaded.
      - ``req_data`` setup, hold (ps)
    * - SS
      - 0.63 V, 100 C
-     - 349.1 to 409.2
-     - -68.9, 213.4
+     - 351.7 to 448.1
+     - -46.2, 160.0
    * - TT
      - 0.70 V, 25 C
-     - 260.9 to 301.9
-     - -68.7, 168.2
+     - 262.2 to 326.4
+     - -50.7, 128.6
    * - FF
      - 0.77 V, 0 C
-     - 211.0 to 241.4
-     - -65.6, 139.2
+     - 211.5 to 257.7
+     - -48.9, 111.9
 
 The clock-to-output columns give the earliest and the latest of the 128 bits, and setup and hold
 the worst bit, all at the first points of the tables (no slew at ``clk`` or at the data pin, and
@@ -215,9 +216,7 @@ the block's tree delays its registers.
 Each clock-to-output arc is written twice. The group with an ``sdf_cond`` holds the early times and
 the other one the late times, so a timer takes the first for hold and the second for setup. The
 setup and hold checks on the inputs carry the block's OCV derates (5%, and 10% on the macros), but
-the clock-to-output arcs and the clock-tree delays do not. Written without the derates, the SS
-model gave a setup of -149.4 ps instead of -130.1 ps on ``req_data[0]``, with the same
-clock-to-output.
+the clock-to-output arcs and the clock-tree delays do not.
 
 The macro has a typical view only (0.70 V, 25 C), which every corner uses. Sign-off therefore
 treats every path that touches a macro as an estimate. The port arcs begin and end at flops, so in

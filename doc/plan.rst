@@ -206,6 +206,32 @@ beside it, and the scan pins are spread over the south channel mouths.
      - 36 x 16.72 x 84.0
      - 50,562 um2
 
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze from the measured cell area. The RTL is frozen at commit
+e1272da, and from then on an RTL change needs a reason from a report, a review or a failing test.
+At the start of placement the standard cells, scan flops and tap cells take 9,948 um2, which at 62%
+asks for a spine of 37.58 um between the two macro rows and their 1 um inner halos.
+
+The core height can't take any value, though. It must be a whole number of 0.27 um rows, or the
+flow trims the core and the north row is no longer flush, and the M4 pins of the mirrored north row
+lie on the M4 tracks only when the height is 24 nm more than a multiple of 48 nm, as the south row's
+do at the bottom edge. Both hold every 8 rows (2.16 um), so the spine can be 38.44 um (60.6%) or
+36.28 um (64.2%). We take the nearer one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - die and core
+     - 426.978 x 208.44 um (2.05 to 1), 88,999 um2
+   * - spine, between the inner halos
+     - 426.978 x 38.44 um, 16,413 um2
+   * - starting utilization of the spine
+     - 60.6%, the nearest step to 62%
+
 Routing uses M1 to M7, and M8 and M9 carry power only. The peak demand is at the centre, where both
 ways' returns (2 x 512 bits at ``SLOTS`` = 4), the fan-out bus (about 160 bits) and the key (104 bits)
 meet. The returns therefore run over their own macro row on M6 and M7, which the macros leave free.
@@ -265,4 +291,8 @@ supply pins. The static drop must stay within 3% of the supply on each rail, at 
 
 Every flop is a scan flop. The 16 chains are stitched by location after global placement, balanced
 to within one flop, and shifted at 100 MHz with ``scan_en`` high. The scan ports stand in the RTL,
-with the outputs tied low until the chains are stitched.
+with the outputs tied low until the chains are stitched. Right after the clock tree each chain is
+walked again through the same flops, leaf by leaf from the latest leaf at the fast corner to the
+earliest, so that a hop between leaves never captures later than it launches. That took the hold
+buffers of the routed block from 12,309 to 5,278. The last flop of each chain stays in place,
+because its output reaches ``scan_out`` through cells that synthesis may share with the function.

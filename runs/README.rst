@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is a run that decided something. Figures are at SS with 5% OCV. Records of each run are
-in this folder.
+in this folder. ``signoff.csv`` is written by ``signoff run signoff/cedar_emt.toml --record`` on
+the block of ``07_scan_restitch``, and every later whole sign-off run holds its main figures to
+within 2% of it.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +65,27 @@ in this folder.
      - 48 (adjusted capacity only)
      - 0
      - 11,730
+   * - ``06_outline_at_freeze``
+     - GDS, floorplan check failed
+     - +39.6 (flow's extraction)
+     - 0
+     - +10.0 (flow's extraction)
+     - not kept
+     - not kept
+     - not kept
+   * - ``07_scan_restitch``, first
+     - GDS, sign-off equivalence failed
+     - +23.3 (sign-off)
+     - 0
+     - +6.4 FF (sign-off)
+     - not kept
+     - 0
+     - not kept
+   * - ``07_scan_restitch``
+     - GDS, SIGNOFF PASS
+     - +24.7 (sign-off)
+     - 0
+     - +23.8 SS, +7.6 FF (sign-off)
+     - 54 (adjusted capacity only)
+     - 0
+     - 11,194
