@@ -5,8 +5,8 @@ Run: ``make final`` at commit d8807b9, 8 threads, then ``signoff run signoff/ced
 --record`` on the routed block. The bench files are those of commit 7744c90, which changed only the
 testbench and the macro model.
 
-On the block of ``05_post_route_repair`` a sixth of the cells were hold buffers, and about 8,600 of
-the 12,309 sat on scan-in hops. The chains are stitched by location before the clock tree, so a hop
+On the block of ``05_post_route_repair`` a sixth of the cells were hold buffers. Of the 12,309,
+4,879 drove a scan input directly, 3,330 a data input, and the rest fed further hold buffers. The chains are stitched by location before the clock tree, so a hop
 often ran from a flop on an early leaf to one on a late leaf, which fails hold in scan shift by the
 skew between the two leaves. ``flow/scan_restitch.tcl`` now walks each chain again right after the
 tree and before the hold repair. A chain keeps its flops, and visits them leaf by leaf from the
@@ -34,7 +34,7 @@ on a copy of the DEF with one such inverter moved to another flop (exit 1, NOT-E
      - ``05_post_route_repair``
      - Now
    * - hold violations found after the tree, buffers inserted there
-     - 3,385 endpoints, 7,927
+     - 3,019 endpoints, 6,663
      - 589 endpoints, 2,133
    * - hold buffers in the routed block
      - 12,309
@@ -51,9 +51,9 @@ on a copy of the DEF with one such inverter moved to another flop (exit 1, NOT-E
    * - sign-off hold, SS / TT / FF
      - +21.6 / +14.5 / +8.7 ps
      - +23.8 / +14.6 / +7.6 ps
-   * - global route over adjusted capacity
-     - 48 tracks
-     - 54 tracks, none short of real tracks
+   * - global route over adjusted capacity, after the last repair
+     - 49 tracks
+     - 94 tracks, every such edge with free tracks
    * - router markers
      - 0
      - 0
@@ -99,5 +99,6 @@ leads over their mouth registers and the worst hold slack at the macro inputs:
 What this run leaves unchecked: sign-off's DRC deck ran on 181 of the die's 903 windows, which it
 draws at random, and it does not judge 144,132 markers in 13 rules that stock blocks break too.
 Power and IR drop rest on the macro's typical view and the 3 mW per macro of the specification, so
-they are estimates. The remaining 2,870 hold buffers that end on a data input serve functional
-paths between gated and free clock branches, and were not worked on.
+they are estimates. Of the 5,278 hold buffers now, 417 drive a scan input and 2,870 a data input, and the rest feed
+further hold buffers. Those on data inputs serve functional paths between gated and free clock
+branches, and were not worked on.

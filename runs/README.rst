@@ -78,7 +78,7 @@ within 2% of it.
      - +23.3 (sign-off)
      - 0
      - +6.4 FF (sign-off)
-     - not kept
+     - 54 (adjusted capacity only)
      - 0
      - not kept
    * - ``07_scan_restitch``
@@ -86,6 +86,6 @@ within 2% of it.
      - +24.7 (sign-off)
      - 0
      - +23.8 SS, +7.6 FF (sign-off)
-     - 54 (adjusted capacity only)
+     - 94 (adjusted capacity only)
      - 0
      - 11,194
