@@ -96,6 +96,11 @@ leads over their mouth registers and the worst hold slack at the macro inputs:
    SS: macro clock lead 78.7 to 142.0 ps, slew at most 53.6 ps, input hold slack at least 81.2 ps
    FF: macro clock lead 44.7 to 83.5 ps, slew at most 32.3 ps, input hold slack at least 13.8 ps
 
+``make signoff`` on a clean checkout of commit bf75333 rebuilt the same block (setup +24.7 ps,
+hold +7.6 ps, the same figures to the last digit) and gave SIGNOFF PASS with ``record`` 15 of 15,
+then passed the four-state run, the floorplan, SLVT, bank-group and clock checks, the scan shift,
+the equivalence of the routed netlist and the hand-off check.
+
 What this run leaves unchecked: sign-off's DRC deck ran on 181 of the die's 903 windows, which it
 draws at random, and it does not judge 144,132 markers in 13 rules that stock blocks break too.
 Power and IR drop rest on the macro's typical view and the 3 mW per macro of the specification, so
