@@ -28,8 +28,9 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-proc centre_of {inst} {
-  set box [$inst getBBox]
+# Centre of an instance or a block pin
+proc centre_of {object} {
+  set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -77,11 +78,6 @@ proc compare_arrival {arrivals a b} {
   expr {$first < $second ? -1 : $first > $second}
 }
 
-proc centre_of_bterm {bterm} {
-  set box [$bterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Starts of the chains as stitched
 set starts {}
 dict for {chain flops} $chains {
@@ -115,7 +111,7 @@ dict for {chain flops} $chains {
   set names [lsort -decreasing -command [list compare_arrival $arrivals] [dict keys $leaves]]
 
   set port [$block findBTerm scan_in\[$chain\]]
-  set from [centre_of_bterm $port]
+  set from [centre_of $port]
   set path {}
   foreach name $names {
     set part [walk [dict get $leaves $name] $from]

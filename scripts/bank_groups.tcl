@@ -424,21 +424,9 @@ run_check bank_groups {
     lappend lines [string trimright [join [lmap width $widths cell $row {format %-*s $width $cell}] "  "]]
   }
   lappend lines $rule
-  set table [join $lines \n]
   puts ""
-  puts $table
+  write_report [join $lines \n]
   puts ""
-  if {[info exists ::env(OUTPUT)]} {
-    set file [open $::env(OUTPUT) w]
-    puts $file $table
-    close $file
-  }
 }
 
-foreach failure $failures {
-  puts "FAIL  $failure"
-}
-if {[llength $failures]} {
-  exit 1
-}
-puts "PASS  every bank group reaches the compare within $bound cycles of capture"
+finish_check $failures "every bank group reaches the compare within $bound cycles of capture"

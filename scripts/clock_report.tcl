@@ -132,19 +132,7 @@ run_check clock_report {
                       [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [tcl::mathfunc::max {*}$slews] \
                       [tcl::mathfunc::min {*}$holds]]
 
-  set report [join $lines \n]
-  puts $report
-  if {[info exists ::env(OUTPUT)]} {
-    set file [open $::env(OUTPUT) w]
-    puts $file $report
-    close $file
-  }
+  write_report [join $lines \n]
 }
 
-foreach failure $failures {
-  puts "FAIL  $failure"
-}
-if {[llength $failures]} {
-  exit 1
-}
-puts "PASS  every macro is clocked ahead of its mouth registers, within its clock slew limit"
+finish_check $failures "every macro is clocked ahead of its mouth registers, within its clock slew limit"

@@ -179,3 +179,24 @@ proc run_check {name body} {
     exit 2
   }
 }
+
+# Print a check's report, and write it to $OUTPUT when that is set
+proc write_report {text} {
+  puts $text
+  if {[info exists ::env(OUTPUT)]} {
+    set file [open $::env(OUTPUT) w]
+    puts $file $text
+    close $file
+  }
+}
+
+# Print the failures and exit 1 if there are any, or else print the pass line
+proc finish_check {failures pass} {
+  foreach failure $failures {
+    puts "FAIL  $failure"
+  }
+  if {[llength $failures]} {
+    exit 1
+  }
+  puts "PASS  $pass"
+}

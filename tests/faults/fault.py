@@ -31,6 +31,23 @@ def bump_count(text, section, added):
                   text, count=1, flags=re.M)
 
 
+def add_components(text, beside, master, names):
+    """New cells of one master, placed where an existing component stands."""
+    start, end = statement(text, "COMPONENTS", beside)
+    place = re.search(r"\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \)", text[start:end])
+    cells = "".join(f"\n    - {name} {master} + PLACED ( {place.group(1)} {place.group(2)} ) N ;"
+                    for name in names)
+    text = text[:end] + cells + text[end:]
+    return bump_count(text, "COMPONENTS", len(names))
+
+
+def add_nets(text, nets):
+    """New net statements at the head of the NETS section."""
+    header = re.compile(r"^NETS \d+ ;", re.M).search(text)
+    text = text[:header.end()] + "".join(nets) + text[header.end():]
+    return bump_count(text, "NETS", len(nets))
+
+
 def check(command, environment, target):
     """Output and exit status of the check on one file."""
     command = [part.replace("{file}", target) for part in command]

@@ -2,7 +2,6 @@
 """Ten buffers between one macro's clock pin and its leaf of the clock tree."""
 
 import os
-import re
 
 import fault
 
@@ -21,21 +20,13 @@ def damage(text):
     text = text[:at] + f"( {names[0]} A )" + text[at + len(pin):]
 
     # buffers at the macro's corner
-    start, end = fault.statement(text, "COMPONENTS", MACRO)
-    place = re.search(r"\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \)", text[start:end])
-    cells = "".join(f"\n    - {name} BUFx2_ASAP7_75t_L + PLACED ( {place.group(1)} {place.group(2)} ) N ;"
-                    for name in names)
-    text = text[:end] + cells + text[end:]
-    text = fault.bump_count(text, "COMPONENTS", BUFFERS)
+    text = fault.add_components(text, MACRO, "BUFx2_ASAP7_75t_L", names)
 
     # buffer to buffer, the last one to the macro
-    nets = ""
-    for before, after in zip(names, names[1:]):
-        nets += f"\n    - {before}_Y ( {before} Y ) ( {after} A ) + USE CLOCK ;"
-    nets += f"\n    - {names[-1]}_Y ( {names[-1]} Y ) {pin} + USE CLOCK ;"
-    header = re.compile(r"^NETS \d+ ;", re.M).search(text)
-    text = text[:header.end()] + nets + text[header.end():]
-    return fault.bump_count(text, "NETS", BUFFERS)
+    nets = [f"\n    - {before}_Y ( {before} Y ) ( {after} A ) + USE CLOCK ;"
+            for before, after in zip(names, names[1:])]
+    nets.append(f"\n    - {names[-1]}_Y ( {names[-1]} Y ) {pin} + USE CLOCK ;")
+    return fault.add_nets(text, nets)
 
 
 fault.main("macro_clock_late", ROUTED_DEF, damage,

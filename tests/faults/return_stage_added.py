@@ -20,21 +20,14 @@ def damage(text):
     text = text[:at] + f"( {names[-1]} QN )" + text[at + len(pin):]
 
     # new flops at the macro's corner
-    start, end = fault.statement(text, "COMPONENTS", MACRO)
-    place = re.search(r"\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \)", text[start:end])
-    flops = "".join(f"\n    - {name} SDFHx1_ASAP7_75t_L + PLACED ( {place.group(1)} {place.group(2)} ) N ;"
-                    for name in names)
-    text = text[:end] + flops + text[end:]
-    text = fault.bump_count(text, "COMPONENTS", STAGES)
+    text = fault.add_components(text, MACRO, "SDFHx1_ASAP7_75t_L", names)
 
     # macro pin to the first flop, flop to flop, and every flop on the clock port's net
-    nets = f"\n    - fault_return_in ( {MACRO} {BIT} ) ( {names[0]} D ) + USE SIGNAL ;"
+    nets = [f"\n    - fault_return_in ( {MACRO} {BIT} ) ( {names[0]} D ) + USE SIGNAL ;"]
     for before, after in zip(names, names[1:]):
-        nets += f"\n    - {before}_QN ( {before} QN ) ( {after} D ) + USE SIGNAL ;"
-    header = re.compile(r"^NETS \d+ ;", re.M).search(text)
-    text = text[:header.end()] + nets + text[header.end():]
-    text = fault.bump_count(text, "NETS", STAGES)
-    clock = re.compile(r"^(\s*- clk \( PIN clk \))", re.M).search(text, header.end())
+        nets.append(f"\n    - {before}_QN ( {before} QN ) ( {after} D ) + USE SIGNAL ;")
+    text = fault.add_nets(text, nets)
+    clock = re.compile(r"^(\s*- clk \( PIN clk \))", re.M).search(text, text.index("\nNETS "))
     if not clock:
         raise SystemExit("fault: no net clk on the clock port")
     clocks = "".join(f" ( {name} CLK )" for name in names)
