@@ -67,3 +67,10 @@ load_ff = 6.0
 [[goal]]
 figure = "bench_lookups_per_us"
 min = 1190
+
+# outline fixed at RTL freeze: 9,948 um2 of cells at the start of placement fill the area that the
+# macros and halos (72,586 um2) leave to 62% +/- 0.5 points, which gives 88,500 to 88,760 um2
+[[goal]]
+figure = "die_area_um2"
+min = 88500
+max = 88760
