@@ -26,3 +26,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# The clock-gate check binds into the gate cells, which the design's own bench may not do, so it
+# runs as a second bench of the same top.
+[[extra_bench]]
+top = "cedar_emt_tb"
+files = ["tb/emt_clock_gate_check.sv", "tb/cedar_emt_tb.sv"]
+plusargs = ["+test=workload", "+test=config", "+test=ecc", "+test=malformed", "+test=reset +sram_random", "+test=groups", "+test=vectors", "+test=random +seed=1", "+test=random +seed=2"]
