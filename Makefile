@@ -136,9 +136,10 @@ handoff:
 handoff-check:
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_RESULTS)/6_final.def
 
-# Two damaged copies of the views must fail the check: one with a pin taken out of the abstract,
-# and one whose fast view is the slow one, which is what a session with both corners loaded can
-# write. Unchanged views are linked, not copied.
+# Three damaged copies of the views must fail the check: one with a pin taken out of the abstract,
+# one whose fast view is the slow one, which is what a session with both corners loaded can write,
+# and one with a VDD strap of the abstract moved 1 um north, past the outline. Unchanged views are
+# linked, not copied.
 handoff_copy = rm -rf $(1) && mkdir -p $(1) && ln -s $(abspath $(wildcard $(HANDOFF)/*)) $(1)/
 
 handoff-check-bad:
@@ -153,6 +154,13 @@ handoff-check-bad:
 	cp $(HANDOFF)/cedar_emt_SS.lib $(HANDOFF_BAD)/corner/cedar_emt_FF.lib
 	! python3 scripts/check_handoff.py $(HANDOFF_BAD)/corner $(HANDOFF_RESULTS)/6_final.def > $(HANDOFF_BAD)/corner.log
 	grep 'clock-to-output of 128 res_data bits is not smaller at FF than at SS' $(HANDOFF_BAD)/corner.log
+	$(call handoff_copy,$(HANDOFF_BAD)/outline)
+	rm $(HANDOFF_BAD)/outline/cedar_emt.lef
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && $$1 == "RECT" && !moved { $$3 += 1; $$5 += 1; moved = 1 } { print }' \
+	  $(HANDOFF)/cedar_emt.lef > $(HANDOFF_BAD)/outline/cedar_emt.lef
+	! cmp -s $(HANDOFF)/cedar_emt.lef $(HANDOFF_BAD)/outline/cedar_emt.lef
+	! python3 scripts/check_handoff.py $(HANDOFF_BAD)/outline $(HANDOFF_RESULTS)/6_final.def > $(HANDOFF_BAD)/outline.log
+	grep 'LEF pins VDD reach outside the outline, first VDD on M9 at' $(HANDOFF_BAD)/outline.log
 
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)

@@ -55,29 +55,249 @@ def netlist_ports(path):
 
 
 # DEF
-def def_die(path):
-    units = None
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FW": lambda x, y: (-y, -x), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (y, x),
+}
+
+
+def point(tokens, position, previous, where):
+    """A point ( x y [ext] ), where * repeats the previous coordinate, and the position after it."""
+    try:
+        end = tokens.index(")", position, position + 5)
+    except ValueError:
+        end = None
+    if end is None or tokens[position] != "(":
+        raise Unreadable(f"{where}: no point at {' '.join(tokens[position:position + 4])}")
+    values = tokens[position + 1:end]
+    if len(values) not in (2, 3) or ("*" in values[:2] and previous is None):
+        raise Unreadable(f"{where}: can't read the point {' '.join(tokens[position:end + 1])}")
+    x = previous[0] if values[0] == "*" else int(values[0])
+    y = previous[1] if values[1] == "*" else int(values[1])
+    return (x, y, int(values[2]) if len(values) == 3 else 0), end + 1
+
+
+def via_shapes(tokens, where):
+    """Layer boxes of a via from the VIAS section, around the via's origin."""
+    shapes = []
+    fields = {}
+    position = 2
+    while position < len(tokens):
+        if tokens[position] != "+" or position + 1 == len(tokens):
+            raise Unreadable(f"{where}: unexpected {tokens[position]}")
+        key = tokens[position + 1]
+        if key == "RECT":
+            layer = tokens[position + 2]
+            (x0, y0, _), position = point(tokens, position + 3, None, where)
+            (x1, y1, _), position = point(tokens, position, None, where)
+            shapes.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            continue
+        end = position + 2
+        while end < len(tokens) and tokens[end] != "+":
+            end += 1
+        fields[key] = tokens[position + 2:end]
+        position = end
+    if not fields:
+        return shapes
+    known = ("VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN", "OFFSET", "PATTERN")
+    if "VIARULE" not in fields or any(key not in known for key in fields):
+        raise Unreadable(f"{where}: via with {', '.join(sorted(fields))}")
+    cut_x, cut_y = (int(value) for value in fields["CUTSIZE"])
+    space_x, space_y = (int(value) for value in fields["CUTSPACING"])
+    rows, columns = (int(value) for value in fields.get("ROWCOL", ["1", "1"]))
+    bottom, cut, top = fields["LAYERS"]
+    enclosure = [int(value) for value in fields["ENCLOSURE"]]
+    origin_x, origin_y = (int(value) for value in fields.get("ORIGIN", ["0", "0"]))
+    offset = [int(value) for value in fields.get("OFFSET", ["0"] * 4)]
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    for layer, grow_x, grow_y, shift_x, shift_y in ((bottom, *enclosure[:2], *offset[:2]), (cut, 0, 0, 0, 0),
+                                                    (top, *enclosure[2:], *offset[2:])):
+        x, y = origin_x + shift_x, origin_y + shift_y
+        shapes.append((layer, x - half_x - grow_x, y - half_y - grow_y, x + half_x + grow_x, y + half_y + grow_y))
+    return shapes
+
+
+def wiring(tokens, position, vias, shapes, where):
+    """Wires and vias of one ROUTED, FIXED, COVER or SHIELD part of a special net, up to its end."""
+    while True:
+        layer, width = tokens[position], int(tokens[position + 1])
+        position += 2
+        while tokens[position:position + 1] == ["+"] and tokens[position + 1] in ("SHAPE", "STYLE", "MASK"):
+            position += 3
+        previous = None
+        while position < len(tokens) and tokens[position] not in ("NEW", "+"):
+            word = tokens[position]
+            if word == "(":
+                current, position = point(tokens, position, previous, where)
+                if previous is not None:
+                    (x0, y0, extend0), (x1, y1, extend1) = sorted((previous, current))
+                    if x0 == x1:
+                        shapes.append((layer, x0 - width / 2, y0 - extend0, x0 + width / 2, y1 + extend1))
+                    elif y0 == y1:
+                        shapes.append((layer, x0 - extend0, y0 - width / 2, x1 + extend1, y0 + width / 2))
+                    else:
+                        raise Unreadable(f"{where}: diagonal wire on {layer}")
+                previous = current
+            elif word == "MASK":
+                position += 2
+            elif word in vias and previous is not None:
+                if tokens[position + 1:position + 2] and tokens[position + 1] in ORIENTATIONS:
+                    raise Unreadable(f"{where}: turned via {word}")
+                shapes += [(via_layer, previous[0] + x0, previous[1] + y0, previous[0] + x1, previous[1] + y1)
+                           for via_layer, x0, y0, x1, y1 in vias[word]]
+                position += 1
+            else:
+                raise Unreadable(f"{where}: unexpected {word} in the wiring on {layer}")
+        if position < len(tokens) and tokens[position] == "NEW":
+            position += 1
+            continue
+        return position
+
+
+def special_net(tokens, vias, where):
+    shapes = []
+    position = 2
+    while position < len(tokens):
+        if tokens[position] != "+" or position + 1 == len(tokens):
+            position += 1
+            continue
+        key = tokens[position + 1]
+        if key in ("ROUTED", "FIXED", "COVER"):
+            position = wiring(tokens, position + 2, vias, shapes, where)
+        elif key == "SHIELD":
+            position = wiring(tokens, position + 3, vias, shapes, where)
+        elif key in ("RECT", "POLYGON"):
+            layer = tokens[position + 2]
+            position += 3
+            if tokens[position:position + 2] == ["+", "MASK"]:
+                position += 3
+            points = []
+            while tokens[position:position + 1] == ["("]:
+                found, position = point(tokens, position, points[-1] if points else None, where)
+                points.append(found)
+            if len(points) < 2:
+                raise Unreadable(f"{where}: {key} on {layer} with {len(points)} points")
+            shapes.append((layer, min(x for x, _, _ in points), min(y for _, y, _ in points),
+                           max(x for x, _, _ in points), max(y for _, y, _ in points)))
+        elif key == "VIA":
+            raise Unreadable(f"{where}: VIA statement in a special net")
+        else:
+            position += 2
+    return shapes
+
+
+def pin_shapes(tokens, where):
+    """Pin shapes in die coordinates, port by port."""
+    shapes = []
+    pending = []
+    position = 2
+    while position < len(tokens):
+        if tokens[position] != "+" or position + 1 == len(tokens):
+            position += 1
+            continue
+        key = tokens[position + 1]
+        if key in ("LAYER", "POLYGON"):
+            layer = tokens[position + 2]
+            position += 3
+            while tokens[position] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                position += 2
+            points = []
+            while tokens[position:position + 1] == ["("]:
+                found, position = point(tokens, position, None, where)
+                points.append(found[:2])
+            if len(points) < 2 or (key == "LAYER" and len(points) != 2):
+                raise Unreadable(f"{where}: {key} on {layer} with {len(points)} points")
+            pending.append((layer, points))
+        elif key in ("PLACED", "FIXED", "COVER"):
+            (x, y, _), position = point(tokens, position + 2, None, where)
+            turn = ORIENTATIONS.get(tokens[position]) if position < len(tokens) else None
+            if turn is None:
+                raise Unreadable(f"{where}: pin placement without an orientation")
+            for layer, points in pending:
+                moved = [turn(*corner) for corner in points]
+                shapes.append((layer, min(a for a, _ in moved) + x, min(b for _, b in moved) + y,
+                               max(a for a, _ in moved) + x, max(b for _, b in moved) + y))
+            pending = []
+            position += 1
+        elif key == "VIA":
+            raise Unreadable(f"{where}: via in a pin")
+        elif key == "PORT":
+            if pending:
+                raise Unreadable(f"{where}: pin port without a placement")
+            position += 2
+        else:
+            position += 2
+    if pending:
+        raise Unreadable(f"{where}: pin shapes without a placement")
+    return shapes
+
+
+def read_def(path):
+    """Die size in microns, the count of pin and special-net shapes, and those of them outside the die."""
+    units = die = None
+    vias = {}
+    sections = set()
+    section = None
+    statement = []
+    count = 0
+    outside = []
     with open(path) as layout:
-        for line in layout:
-            found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)\s*;", line)
-            if found:
-                units = int(found.group(1))
-            found = re.match(r"\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", line)
-            if found:
-                if units is None:
-                    raise Unreadable(f"{path}: DIEAREA before UNITS")
-                x0, y0, x1, y1 = (int(value) for value in found.groups())
-                return (x1 - x0) / units, (y1 - y0) / units
-            if line.startswith(("COMPONENTS", "PINS", "NETS")):
-                break
-    raise Unreadable(f"{path}: no DIEAREA")
+        for number, line in enumerate(layout, 1):
+            words = line.split()
+            if not words:
+                continue
+            where = f"{path} line {number}"
+            if section is None:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    found = re.match(r"\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;",
+                                     line)
+                    if not found:
+                        raise Unreadable(f"{where}: can't read the DIEAREA")
+                    die = tuple(int(value) for value in found.groups())
+                elif words[0] in ("VIAS", "PINS", "SPECIALNETS"):
+                    if die is None or units is None:
+                        raise Unreadable(f"{where}: {words[0]} before UNITS and DIEAREA")
+                    section = words[0]
+                    sections.add(section)
+                elif words[0] == "NETS" and "SPECIALNETS" in sections:
+                    break
+                continue
+            if words[:2] == ["END", section]:
+                if statement:
+                    raise Unreadable(f"{where}: {section} ends inside a statement")
+                section = None
+                continue
+            for word in words:
+                if word != ";":
+                    statement.append(word)
+                    continue
+                if statement[:1] != ["-"] or len(statement) < 2:
+                    raise Unreadable(f"{where}: can't read the {section} statement {' '.join(statement[:4])}")
+                if section == "VIAS":
+                    vias[statement[1]] = via_shapes(statement, where)
+                else:
+                    owner = f"{'pin' if section == 'PINS' else 'special net'} {statement[1]}"
+                    found = pin_shapes(statement, where) if section == "PINS" else special_net(statement, vias, where)
+                    count += len(found)
+                    outside += [(owner, *shape) for shape in found
+                                if shape[1] < die[0] or shape[2] < die[1] or shape[3] > die[2] or shape[4] > die[3]]
+                statement = []
+    if die is None or units is None:
+        raise Unreadable(f"{path}: no UNITS or DIEAREA")
+    if section is not None or "PINS" not in sections or "SPECIALNETS" not in sections:
+        raise Unreadable(f"{path}: no complete PINS and SPECIALNETS sections")
+    outside = [(owner, layer, *(value / units for value in corners)) for owner, layer, *corners in outside]
+    return ((die[2] - die[0]) / units, (die[3] - die[1]) / units), count, outside
 
 
 # LEF
 def read_lef(path):
     macro = None
     pins = {}
-    obstructions = set()
+    obstructions = []
     pin = None
     in_obs = False
     layer = None
@@ -93,7 +313,7 @@ def read_lef(path):
                 if key == "MACRO":
                     if words[1] != DESIGN:
                         raise Unreadable(f"{where}: macro {words[1]}, not {DESIGN}")
-                    macro = {"size": None}
+                    macro = {"size": None, "origin": (0.0, 0.0)}
                 elif key not in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "END"):
                     raise Unreadable(f"{where}: unexpected {key}")
                 continue
@@ -122,19 +342,23 @@ def read_lef(path):
                 elif key == "LAYER":
                     layer = words[1]
                 elif key == "RECT":
-                    obstructions.add(layer)
+                    if layer is None:
+                        raise Unreadable(f"{where}: RECT before LAYER")
+                    obstructions.append((layer, *(float(value) for value in words[1:5])))
                 else:
                     raise Unreadable(f"{where}: unexpected {key} in OBS")
                 continue
             if key == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
+            elif key == "ORIGIN":
+                macro["origin"] = (float(words[1]), float(words[2]))
             elif key == "PIN":
                 pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
                 layer = None
             elif key == "OBS":
                 in_obs = True
                 layer = None
-            elif key in ("FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE"):
+            elif key in ("FOREIGN", "CLASS", "SYMMETRY", "SITE"):
                 pass
             elif key == "END" and words[1:] == [DESIGN]:
                 break
@@ -142,7 +366,7 @@ def read_lef(path):
                 raise Unreadable(f"{where}: unexpected {key}")
     if macro is None or macro["size"] is None:
         raise Unreadable(f"{path}: no MACRO {DESIGN} with a SIZE")
-    return macro["size"], pins, obstructions
+    return macro["size"], macro["origin"], pins, obstructions
 
 
 # Liberty
@@ -315,8 +539,8 @@ def main():
     print(f"handoff-check: netlist has {len(ports)} signal ports")
 
     # Abstract
-    width, height = def_die(routed)
-    size, lef_pins, obstructions = read_lef(views / f"{DESIGN}.lef")
+    (width, height), def_count, def_outside = read_def(routed)
+    size, origin, lef_pins, obstructions = read_lef(views / f"{DESIGN}.lef")
     print(f"handoff-check: LEF SIZE {size[0]:g} BY {size[1]:g}, DEF die {width:g} by {height:g} um")
     if abs(size[0] - width) > 0.0005 or abs(size[1] - height) > 0.0005:
         failures.append(f"LEF SIZE {size[0]:g} BY {size[1]:g} differs from the die {width:g} by {height:g}")
@@ -332,10 +556,41 @@ def main():
             print(f"handoff-check: {name} has {len(pin['shapes'])} shapes on M9")
     if not obstructions:
         failures.append("LEF has no obstructions")
-    outside = [name for name, pin in lef_pins.items()
-               if any(x0 < 0 or y0 < 0 or x1 > size[0] or y1 > size[1] for _, x0, y0, x1, y1 in pin["shapes"])]
-    if outside:
-        print(f"handoff-check: note: pin shapes of {', '.join(sorted(outside))} reach past the outline")
+
+    # Every shape inside the outline
+    def beyond(shape):
+        _, x0, y0, x1, y1 = shape
+        return (x0 + origin[0] < -0.0005 or y0 + origin[1] < -0.0005
+                or x1 + origin[0] > size[0] + 0.0005 or y1 + origin[1] > size[1] + 0.0005)
+
+    def outside(what, owners, where):
+        names = list(owners)
+        owner, layer, x0, y0, x1, y1 = owners[names[0]][0]
+        failures.append(f"{what} {', '.join(names[:8])}{' ...' if len(names) > 8 else ''} reach outside the {where},"
+                        f" first {owner + ' ' if owner else ''}on {layer} at ({x0:g} {y0:g}) ({x1:g} {y1:g})")
+
+    lef_outside = {}
+    for name, pin in sorted(lef_pins.items()):
+        for shape in pin["shapes"]:
+            if beyond(shape):
+                lef_outside.setdefault(name, []).append((name, *shape))
+    if lef_outside:
+        outside("LEF pins", lef_outside, "outline")
+    obstructions_outside = {}
+    for shape in obstructions:
+        if beyond(shape):
+            obstructions_outside.setdefault(shape[0], []).append(("", *shape))
+    if obstructions_outside:
+        outside("LEF obstructions on", obstructions_outside, "outline")
+    def_owners = {}
+    for shape in def_outside:
+        def_owners.setdefault(shape[0], []).append(shape)
+    if def_owners:
+        outside("DEF shapes of", def_owners, "die")
+    lef_count = sum(len(pin["shapes"]) for pin in lef_pins.values()) + len(obstructions)
+    lef_out = sum(len(shapes) for shapes in [*lef_outside.values(), *obstructions_outside.values()])
+    print(f"handoff-check: {lef_count - lef_out} of {lef_count} LEF pin shapes and obstructions inside the outline,"
+          f" {def_count - len(def_outside)} of {def_count} DEF pin and special net shapes inside the die")
 
     # Pin order, against the abstract
     with open(views / "pin_order.csv", newline="") as listing:
