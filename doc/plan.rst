@@ -46,8 +46,21 @@ compare and return widths halve.
 
 Trial synthesis gave 48,109 cells (19,065 flops) at ``SLOTS`` = 4 and 41,126 (16,434 flops) at 2,
 before scan. Two slots take only 14% off, because the read-data capture registers, the key
-pipeline and the reorder buffer keep their size, and 4 comes nearer the planned 75,000 cells, so
-``SLOTS`` is 4.
+pipeline and the reorder buffer keep their size. ``SLOTS`` is 4, the top of its range.
+
+Size
+~~~~
+
+The block was planned at about 75,000 cells. At ``SLOTS`` = 4 it has 48,109 cells at synthesis and
+about 60,000 once routed, so its planned size is now about 48,000 cells at synthesis and 60,000
+routed, with the 36 macros. The count was the only part of the estimate that missed. The planned
+11,500 um2 of cells with scan came out at 9,948 um2 at the start of placement, 13% less, while the
+count is 36% less. The two part because the netlist is made mostly of registers: 19,065 of the
+48,109 cells are flops, and each scan flop (SDFHx1, 1.35 x 0.27 um) takes 0.36 um2, so the flops
+alone hold 6,950 um2, 70% of the cell area. An average cell is therefore 0.21 um2, where 11,500
+um2 over 75,000 cells assumed 0.15 um2. Neither figure was padded or cut: every cell serves the
+function, and the routed count grows only by the clock tree, the timing repair and the hold
+buffers.
 
 The SEC-DED code is an extended Hamming code, which fits the 120 data bits exactly: 127 positions
 hold 120 data and 7 check bits, and an eighth bit gives overall parity.
@@ -171,7 +184,7 @@ edge and obstructions on M1 to M4. In R0 the pins lie on the west edge, with ``c
 ``we_in`` and the address at the top (around 78 to 83.6 um), the write data from 39 to 76 um and the
 read data from 0 to 36.6 um.
 
-The macros stand in two rows, one flush with the north core edge and one with the south, and all
+The macros stand in two rows, one at the north core edge and one flush with the south, and all
 standard cells sit in the spine between them. Each row has nine facing pairs, two macros whose pin
 edges face each other across a pin channel of 12 um. The south row is placed in MY (west macro) and
 R0 (east macro), and the north row in R180 and MX, so that in both rows the clock, control and address
@@ -211,14 +224,22 @@ Outline
 
 The outline was fixed at RTL freeze from the measured cell area. The RTL is frozen at commit
 e1272da, and from then on an RTL change needs a reason from a report, a review or a failing test.
-At the start of placement the standard cells, scan flops and tap cells take 9,948 um2, which at 62%
-asks for a spine of 37.58 um between the two macro rows and their 1 um inner halos.
+At the start of placement the standard cells, scan flops and tap cells take 9,948 um2. The macros
+with their halos take 72,586 um2 of the core (each 23.72 um wide with its halos and 85 um tall
+inside it, since the outer halo of a row flush with the core edge falls outside). At 62% the cells
+therefore ask for a core of 9,948 / 0.62 + 72,586 = 88,631 um2, and the half-point window around
+62% gives 88,500 to 88,760 um2.
 
-The core height can't take any value, though. It must be a whole number of 0.27 um rows, or the
-flow trims the core and the north row is no longer flush, and the M4 pins of the mirrored north row
-lie on the M4 tracks only when the height is 24 nm more than a multiple of 48 nm, as the south row's
-do at the bottom edge. Both hold every 8 rows (2.16 um), so the spine can be 38.44 um (60.6%) or
-36.28 um (64.2%). We take the nearer one.
+The width is set by the macro rows, 427.0 um, so the core must be about 207.6 um tall. It must be a
+whole number of 0.27 um rows, or the flow trims it, and 769 rows give 207.63 um and 61.9%. The
+pins of a mirrored north macro lie on the M4 tracks (every 48 nm, from 12 nm) only when its bottom
+edge is 24 nm above a multiple of 48 nm. At this height that puts the north row 6 nm below the top
+edge, which the macro script finds from the track grid and which the 1 um outer halo covers.
+
+We kept the width and took the height from the rows, rather than a core 8 rows shorter and 2.7 um
+wider, because the last global routes of the earlier outline overflowed only on horizontal gcell
+edges, in the spine and over the overflow pair. Height is where the spine's horizontal tracks come
+from, and a wider core adds none.
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +247,13 @@ do at the bottom edge. Both hold every 8 rows (2.16 um), so the spine can be 38.
    * - Item
      - Figure
    * - die and core
-     - 426.978 x 208.44 um (2.05 to 1), 88,999 um2
+     - 426.978 x 207.63 um (2.06 to 1), 88,653 um2
    * - spine, between the inner halos
-     - 426.978 x 38.44 um, 16,413 um2
-   * - starting utilization of the spine
-     - 60.6%, the nearest step to 62%
+     - 426.978 x 37.62 um
+   * - area that macros and halos leave
+     - 16,067 um2
+   * - starting utilization
+     - 61.9%
 
 Routing uses M1 to M7, and M8 and M9 carry power only. The peak demand is at the centre, where both
 ways' returns (2 x 512 bits at ``SLOTS`` = 4), the fan-out bus (about 160 bits) and the key (104 bits)

@@ -1,13 +1,12 @@
 # Floorplan
 
 # The core is as wide as a macro row (18 macros, 9 pin channels, 8 gaps and the two end halos) and
-# as tall as two macro rows with their inner halos (2 x 85 um) and a spine that the standard cells,
-# scan flops and taps included, fill to 60.6% (9,947 um2 over 426.978 x 38.44 um). The height is
-# 772 rows, the row count nearest to 62% that is an odd multiple of 24 nm, so that the pins of the
-# mirrored north row lie on the M4 tracks. Die and core are the same, since the grid has no ring
-# and the pins sit on the core edge.
-export DIE_AREA  = 0 0 426.978 208.440
-export CORE_AREA = 0 0 426.978 208.440
+# 769 rows tall, which leaves the standard cells, scan flops and taps included, 61.9% of the area
+# that macros and halos leave (9,948 um2 over 16,067 um2). The north row sits 6 nm below the top
+# edge, so that the pins of its mirrored macros lie on the M4 tracks. Die and core are the same,
+# since the grid has no ring and the pins sit on the core edge.
+export DIE_AREA  = 0 0 426.978 207.630
+export CORE_AREA = 0 0 426.978 207.630
 
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl

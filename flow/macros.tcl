@@ -18,6 +18,19 @@ set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 set pitch [expr {2 * $width + $channel + 2 * $edge_halo}]
 
+# M4 tracks, and the centre of a macro's first signal pin
+set tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$tracks getGridPatternY 0] track_origin track_count track_pitch
+proc pin_y {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  error "[$inst getName] has no signal pin"
+}
+
 # Nine facing pairs a row, west to east by generate index. The orientations turn each pair's pin
 # edges to its channel and the clock, control and address pins of both rows to the spine.
 set orientation {south,west MY south,east R0 north,west R180 north,east MX}
@@ -31,6 +44,17 @@ dict for {key inst} $macros {
   set y [expr {$row eq "south" ? $core_y0 : $core_y1 - $height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] \
     -orientation [dict get $orientation $row,$side]
+
+  # A mirrored macro's pins are on the M4 tracks only for some heights of the core. The north row
+  # is moved down to the first place where they are, which is less than one track pitch.
+  set offset [expr {([pin_y $inst] - $track_origin) % $track_pitch}]
+  if {$offset != 0} {
+    if {$row eq "south"} {
+      error "[$inst getName] on the south edge has its pins off the M4 tracks"
+    }
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$y - double($offset) / $dbu}]] \
+      -orientation [dict get $orientation $row,$side]
+  }
 
   # The halo is 6 um on the pin edge, so that a pair's halos meet in the channel, and 1 um on the
   # other edges. It keeps standard cells out of the channels and the gaps between pairs.

@@ -184,11 +184,27 @@ run_check check_floorplan {
   set misplaced {}
   set turned {}
   set wanted {south,west MY south,east R0 north,west R180 north,east MX}
+
+  # The north row may stand up to one M4 pitch below the top edge, where its pins meet the tracks.
+  set tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  if {$tracks eq "NULL"} {
+    error "the layout has no M4 tracks"
+  }
+  lassign [$tracks getGridPatternY 0] track_origin track_count track_pitch
+  set off_track {}
   dict for {key inst} $macros {
     lassign [split $key ,] row pair side
     set box [$inst getBBox]
-    if {($row eq "south" && [$box yMin] != $core_y0) || ($row eq "north" && [$box yMax] != $core_y1)} {
+    set gap [expr {$core_y1 - [$box yMax]}]
+    if {($row eq "south" && [$box yMin] != $core_y0) || ($row eq "north" && ($gap < 0 || $gap >= $track_pitch))} {
       lappend misplaced "[$inst getName] at y [um [$box yMin]] to [um [$box yMax]]"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [$iterm getBBox]
+      if {[$iterm getSigType] eq "SIGNAL" && (([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch} {
+        lappend off_track "[$inst getName]/[[$iterm getMTerm] getName] at y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]"
+        break
+      }
     }
     if {[$inst getOrient] ne [dict get $wanted $row,$side]} {
       lappend turned "[$inst getName] is [$inst getOrient], not [dict get $wanted $row,$side]"
@@ -211,7 +227,9 @@ run_check check_floorplan {
     }
   }
   rule [expr {![llength $misplaced]}] "macro rows flush and in order" \
-    "south on y [um $core_y0], north on y [um $core_y1], [llength $misplaced] wrong" $misplaced
+    "south on y [um $core_y0], north within [um $track_pitch] below [um $core_y1], [llength $misplaced] wrong" $misplaced
+  rule [expr {![llength $off_track]}] "macro pins on the M4 tracks" \
+    "[llength $off_track] macros off" $off_track
   rule [expr {![llength $turned]}] "macro orientation" \
     "south MY/R0, north R180/MX, [llength $turned] wrong" $turned
 
@@ -321,8 +339,8 @@ run_check check_floorplan {
   set square [expr {double($dbu) * $dbu}]
   set start [expr {100.0 * [cell_area $start_def] / $spine_area}]
   set now [expr {100.0 * [cell_area $::env(DEF)] / $spine_area}]
-  rule [expr {abs($start - 62.0) <= 2.0}] "starting utilization of the spine" \
-    [format "%.1f%% in %s (%.1f%% in this layout) of %.0f um2 left by macros and halos, 62 +/- 2" \
+  rule [expr {abs($start - 62.0) <= 0.5}] "starting utilization of the spine" \
+    [format "%.2f%% in %s (%.1f%% in this layout) of %.0f um2 left by macros and halos, 62 +/- 0.5" \
        $start [file tail $start_def] $now [expr {$spine_area / $square}]]
 
   # Pins
