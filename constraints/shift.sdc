@@ -25,8 +25,8 @@ set_timing_derate -late 1.10 -cell_check $macro_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 6 [all_outputs]
 
-# scan_en is held high in shift, so that every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case analysis here, so that its own paths to the SE pins of the scan flops and
+# clock gates are timed for setup and hold at the shift clock.
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -8,8 +8,8 @@ set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)
 
 # scan_en is left free for the repairs, so that hold is mended on the shift paths into SI too,
-# which the functional case analysis switches off. Its own setup belongs to scan shift at 10 ns,
-# so the paths from it are not timed for setup at the functional clock.
+# which the functional case analysis switches off. Its setup is cut at the functional clock because
+# it changes only between shift and capture, and sign-off times it in scan shift at 10 ns.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
