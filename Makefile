@@ -92,7 +92,7 @@ image: place
 
 images: image final
 	IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/cedar_emt_route.png $(draw)
-	python3 flow/congestion_image.py $(REPORTS)/congestion_post_repair_timing.rpt $(RESULTS)/4_cts.odb.def \
+	python3 flow/congestion_image.py $(REPORTS)/congestion_post_recover_power.rpt $(RESULTS)/4_cts.odb.def \
 	  $(FLOW_BUILD)/cedar_emt_congestion.png
 
 # The README's picture, a third of the routed image's size

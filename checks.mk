@@ -110,6 +110,16 @@ FAULTS = macro_turned pin_on_east_edge chain_cut wire_on_m8 slvt_heavy return_st
 
 .PHONY: check-floorplan check-slvt check-bank-groups check-clocks check-faults
 
+# Hold buffers by kind, and the clock gates whose registers take most of them, at the fast corner
+HOLD_DB     ?= $(RESULTS)/6_final.odb
+HOLD_SPEF   ?=
+HOLD_REPORT ?= $(REPORTS)/hold_buffers.txt
+
+.PHONY: report-hold-buffers
+report-hold-buffers:
+	ODB=$(HOLD_DB) $(if $(HOLD_SPEF),SPEF=$(HOLD_SPEF)) OUTPUT=$(HOLD_REPORT) LAYER_PARASITICS_FILE=tools/parasitics.tcl \
+	  FLOW_HOME=$(FLOW_HOME) $(layout_script) scripts/hold_buffers.tcl
+
 # These rules don't depend on the layout steps, so that a damaged copy is checked as it is.
 check-floorplan:
 	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) SCAN_ORDER=$(RESULTS)/scan_chains.txt \
