@@ -13,6 +13,19 @@ source $::env(FUNCTIONAL_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# The flow's extraction reads the long macro clock branches about 16% faster than sign-off's
+# (north pair 0 at the fast corner: repeater and leaf stages 41 and 37 ps, against 49 and 43), which
+# left four macro inputs 1.7 ps short of hold at sign-off while the flow saw 10.8 ps. The branch
+# cells and nets are therefore timed 20% late in the flow, which brings those stages within 2 ps
+# of sign-off's.
+set macro_clock_cells [get_cells macro_clock_*]
+set macro_clock_nets [get_nets macro_clock_*_net]
+if {![llength $macro_clock_cells] || ![llength $macro_clock_nets]} {
+  error "no macro clock branches"
+}
+set_timing_derate -late 1.20 -cell_delay $macro_clock_cells
+set_timing_derate -late 1.20 -net_delay $macro_clock_nets
+
 # Timing repair at both corners
 estimate_parasitics -placement
 repair_timing_helper

@@ -3,12 +3,16 @@
 # Each macro pair gets a leaf buffer at its mouth that drives both clock pins, fed from a net up
 # the tree through a branch buffer and a repeater. The net is the lowest one, above the pair's own
 # mouth registers, that clocks the macros at least lead ps ahead of those registers at the fast
-# corner, where the macro inputs need it for hold. The branch buffer sits by the net's driver, so
+# corner, where the macro inputs need it for hold. The branch buffer sits near the net's driver, so
 # that the tree takes only a short stub, and the repeater halves the way to the mouth, which can
 # be 200 um from a net near the root.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lead 40.0
+
+# Most pairs tap the root net, so their branch buffers stand 10 um from its driver towards their
+# mouths. Piled on the driver, 14 of them took the rail 3.1% down at sign-off.
+set offset [expr {10.0 * $dbu}]
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 source [file join [file dirname [info script]] macro_rows.tcl]
@@ -121,7 +125,10 @@ foreach row {north south} {
     set macro_pin [get_pins [$west getName]/clk]
     foreach net $ancestors {
       lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
-      $branch setLocation $tap_x $tap_y
+      set distance [expr {hypot($x - $tap_x, $y - $tap_y)}]
+      set share [expr {$distance > 4 * $offset ? $offset / $distance : 0.0}]
+      $branch setLocation [expr {round($tap_x + $share * ($x - $tap_x))}] \
+        [expr {round($tap_y + $share * ($y - $tap_y))}]
       $repeater setLocation [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]
       $input disconnect
       $input connect $net
