@@ -66,7 +66,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - The project's own model of fakeram_256x128 writes whole words and is used by every
        simulation, RTL and netlist, and is named as the macro's model for sign-off.
      - Bench run ``test=config``: overwrite with another key, delete, hint set then cleared.
-       Gate-level runs on the same model. The bench run passes, and sign-off's gate-level runs of all nine bench runs on the synthesized and the final netlist pass (``runs/07_scan_restitch.rst``).
+       Gate-level runs on the same model. The bench run passes, and sign-off's gate-level runs of all nine bench runs on the synthesized and the final netlist pass (``runs/08_outline_at_62.rst``).
    * - R7
      - Utilization of 62% was taken over the spine while the pin channels were keep-outs outside
        the halos, so the area that macros and halos leave was larger and the design sat at 34%.
@@ -74,7 +74,8 @@ names the test or run that must show the fix, and its outcome on the design as i
      - The pin channel is part of the macro halo (6 um on the pin edge, 1 um elsewhere), and the 62%
        is taken over the spine.
      - Floorplan check in CI computes utilization from the placed design with these halos and fails
-       outside 62% plus or minus 2 points. Passes at 60.6%, the nearest height to 62% that keeps whole rows and the north pins on their tracks (``runs/06_outline_at_freeze.rst``).
+       outside 62% plus or minus 0.5 points. Passes at 61.9% with the outline of
+       ``runs/08_outline_at_62.rst``, and fails at the earlier outline's 60.6%.
    * - R8
      - The per-stage budget of 620 ps left out OCV and the scan flop's clock to QN of 73 to 94 ps at
        SS.
@@ -82,7 +83,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - Budget restated as about 560 ps after flop, setup, uncertainty and OCV. The SEC-DED correct
        and compare stage is timed against it first.
      - Placed timing at SS with scan flops, clock gates, OCV and uncertainty, worst path of each
-       unit, in runs/. Placed worst stage +40 ps in the probe (``runs/02_first_placement.rst``). Routed setup +24.7 ps at SS by sign-off (``runs/07_scan_restitch.rst``).
+       unit, in runs/. Placed worst stage +40 ps in the probe (``runs/02_first_placement.rst``). Routed setup +31.9 ps at SS by sign-off (``runs/08_outline_at_62.rst``).
    * - R9
      - With both rows in R0 and MY, the north macros' clock and control pins sit 84 um up a keep-out
        channel. The unbuffered clock branch breaks the macro's slew table, and about 1,260 inputs
@@ -91,7 +92,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - North row in R180 and MX, so that clock and control pins face the spine. The read data then
        lies up to 86 um away, inside the read stage.
      - Floorplan check holds the orientations. Clock report of macro clock pin arrival and slew at
-       SS and FF. The floorplan check passes on the orientations. ``make check-clocks`` reports each macro clock pin's arrival and slew at SS and FF, each in a session of its own, and fails on a macro clocked after its mouth registers or over its slew limit. On the routed block the slew is at most 53.6 ps at SS and 32.3 ps at FF, against 227 ps (``runs/07_scan_restitch.rst``).
+       SS and FF. The floorplan check passes on the orientations. ``make check-clocks`` reports each macro clock pin's arrival and slew at SS and FF, each in a session of its own, and fails on a macro clocked after its mouth registers or over its slew limit. On the routed block the slew is at most 53.2 ps at SS and 31.8 ps at FF, against 227 ps (``runs/08_outline_at_62.rst``).
    * - R10
      - Macro inputs need 55 ps of hold with the derate plus 8 ps of uncertainty, while a mouth
        register gives about 30 ps at FF, so some 2,700 nets need hold padding.
@@ -99,7 +100,7 @@ names the test or run that must show the fix, and its outcome on the design as i
      - Macro clock pins on their own leaf buffers, clocked about 40 ps ahead of the mouth
        registers, set by the clock-tree hook and measured at every corner.
      - Hold slack at the macro input pins at FF and SS after the tree, and the count of hold
-       buffers, in runs/. The macro clocks lead their mouth registers by 44.7 to 83.5 ps at FF and 78.7 to 142.0 ps at SS, the worst hold slack at a macro input is +13.8 ps at FF and +81.2 ps at SS, and sign-off hold is +23.8 ps at SS and +7.6 ps at FF, with 5,278 hold buffers in all (``runs/07_scan_restitch.rst``).
+       buffers, in runs/. The macro clocks lead their mouth registers by 44.1 to 87.6 ps at FF and 78.1 to 143.9 ps at SS, the worst hold slack at a macro input is +17.6 ps at FF and +87.0 ps at SS, and sign-off hold is +25.0 ps at SS and +5.7 ps at FF, with 5,365 hold cells in all (``runs/08_outline_at_62.rst``).
    * - S1
      - A valid WRITE_HEAD is staged and its WRITE_KEY never comes. A later WRITE_HEAD naming an
        overflow bucket of 300 is rejected and changes nothing, so the old head stays staged, and the

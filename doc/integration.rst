@@ -7,8 +7,8 @@ results to the action stage on the east edge, exactly 28 cycles later (Cedar-EMT
 beat). These notes are for the switch top level, which places the block as a hard macro from the
 views below.
 
-Every figure here was read from two runs on the routed block of the run record "Scan chains in
-clock order" (``runs/07_scan_restitch.rst``). The first is the whole sign-off run on that block,
+Every figure here was read from two runs on the routed block of the run record "Outline at 62% and
+closure" (``runs/08_outline_at_62.rst``). The first is the whole sign-off run on that block,
 which gave SIGNOFF PASS. The second is ``make handoff`` and ``make handoff-check`` on the same block.
 
 Views
@@ -45,7 +45,7 @@ routed DEF.
      - every signal port with its edge, layer and centre in um, in order along each edge
 
 The kit has one set of extraction rules, so one SPEF serves every corner. Sign-off's own
-extraction of this block gave 332.42 pF of wire capacitance at SS, TT and FF alike.
+extraction of this block gave 311.11 pF of wire capacitance at SS, TT and FF alike.
 
 ``cedar_emt.sdc`` sources the sign-off helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
 so it can only be read where that helper is installed. ``cedar_emt_resolved.sdc`` needs no helper.
@@ -54,7 +54,7 @@ The budgets are listed under Port budgets below.
 Outline and pins
 ----------------
 
-The outline is 426.978 by 208.44 um, and the abstract gives exactly that SIZE. It obstructs M1 to
+The outline is 426.978 by 207.63 um, and the abstract gives exactly that SIZE. It obstructs M1 to
 M9 over the whole outline, so the top can route nothing across the block.
 
 .. list-table::
@@ -67,7 +67,7 @@ M9 over the whole outline, so the top can route nothing across the block.
    * - west
      - ``req_valid``, ``req_data[0]`` to ``req_data[127]``
      - M4
-     - y = 85.98 to 122.46 um, in that order upwards
+     - y = 85.98 to 121.64 um, in that order upwards
    * - east
      - ``res_valid``, ``res_data[0]`` to ``res_data[127]``
      - M4
@@ -96,14 +96,14 @@ VDD and VSS are pins on M9 only. Each net has 20 stripes, 1.6 um wide and runnin
 of the block at a pitch of 21.6 um. VDD stripes are centred at x = 7.2 + 21.6 k um and VSS stripes
 at x = 4.0 + 21.6 k um, for k = 0 to 19. The top must connect both nets to all 40 stripes.
 
-Note that the stripes reach 9 nm past the north and south edges (y = -0.009 to 208.449 um) in both
-the layout and the abstract. Anything that the top places against those edges on M9 must allow for
-that, or continue the stripes with straps of its own.
+Every stripe runs exactly from the south edge to the north edge (y = 0 to 207.63 um), and no
+shape of the block, in the layout or in the abstract, lies outside the outline.
 
 Sign-off's static IR check, with each net held ideal over its 20 stripes, gave a worst drop inside
-the block of 18.2 mV on VDD (2.60%) and 17.3 mV on VSS (2.47%) at TT and 0.70 V, for 289.3 mW in the
+the block of 17.7 mV on VDD (2.53%) and 16.5 mV on VSS (2.36%) at TT and 0.70 V, for 289.0 mW in the
 workload test. The block was held to 3% per rail. The drop of the top's own grid up to the stripes
-adds to these figures. The macros' power comes only from their view, so sign-off marks power and
+adds to these figures, so of the 3% that the specification allows per rail, the top's grid may take
+0.47% on VDD (3.3 mV) and 0.64% on VSS (4.5 mV) at the stripes. The macros' power comes only from their view, so sign-off marks power and
 IR drop as estimates.
 
 Clock
@@ -122,17 +122,17 @@ mean arrival at the registers is the time from which the port budgets count.
      - Clock-tree delay in the model, min to max (ps)
      - Mean register arrival, sign-off (ps)
    * - SS
-     - 149.4 to 321.4
-     - 306.0
+     - 141.4 to 339.2
+     - 312.5
    * - TT
-     - 113.3 to 244.6
-     - 224.3
+     - 106.3 to 259.2
+     - 230.4
    * - FF
-     - 91.3 to 203.3
-     - 179.3
+     - 85.2 to 217.5
+     - 185.8
 
 Model figures are the first points of their tables (no slew at ``clk``). The port registers lie
-within 28.0 ps of the mean at SS in sign-off.
+within 34.5 ps of the mean at SS in sign-off (27.1 ps at TT, 22.2 ps at FF).
 
 The top should balance its tree so that the block's registers are clocked together with the
 registers that drive and capture its buses, which means driving ``clk`` early by about the mean
@@ -141,12 +141,26 @@ arrival above.
 Scan
 ~~~~
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is low in
-functional mode, where sign-off holds it at 0 by case analysis, and high in scan shift, where
-``clk`` runs at 100 MHz. The timing models are of the functional mode alone. ``scan_en`` therefore
-has no arcs in them, while ``scan_in`` has setup and hold checks and ``scan_out`` has clock-to-output
-arcs at the functional clock. Shift must be timed at the top from the netlist and SPEF, with the
-shift constraints of the block (``constraints/shift.sdc``).
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,191 or 1,192 flops each.
+``scan_en`` is low in functional mode, where sign-off holds it at 0 by case analysis, and high in
+scan shift, where ``clk`` runs at 100 MHz. In scan shift ``scan_en`` is timed like any input, with
+4 ns of input delay, and its paths to the 19,224 SE pins had 4,378 ps of setup slack at SS and
+69.7 ps of hold slack at FF at sign-off. The whole shift mode had 4,378 ps of setup and 5.7 ps of
+hold slack. A chain shifts one bit per cycle, so a full load takes 1,192 cycles.
+
+The timing models are of the functional mode alone. ``scan_en`` therefore has no arcs in them,
+while ``scan_in`` has setup and hold checks and ``scan_out`` has clock-to-output arcs at the
+functional clock. Shift must be timed at the top from the netlist and SPEF, with the shift
+constraints of the block (``constraints/shift.sdc``).
+
+Reset
+~~~~~
+
+``rst_n`` is synchronous and active low, and must be held low for at least 300 cycles of ``clk``
+(Cedar-EMT interface, Reset), because the block clears every macro row through its normal write
+path while reset is held. No request is accepted and no result leaves during reset, and a request
+in the first cycle after it is served normally. After scan shift the block must be reset before
+functional traffic.
 
 Port budgets
 ------------
@@ -180,6 +194,15 @@ output is loaded with 6 fF.
 In other words, the top has 300 ps from the clock at its launching register to a request pin, and
 330 ps from a result pin to the setup of its capturing register.
 
+Hold margin at the top
+----------------------
+
+The block's worst hold slack at sign-off is 5.7 ps at FF (25.0 ps at SS), because its repairs keep
+5 ps of margin. Timed flat at the top, with the top's own clock tree and OCV on the shared part of
+it, the block's inner hold paths can read a few ps worse than alone, and the margin is kept for
+that. The top should time hold flat once, from the block's netlist and SPEF, rather than trust the
+timing model alone for the block's inner paths.
+
 Corners
 -------
 
@@ -196,16 +219,16 @@ loaded.
      - ``req_data`` setup, hold (ps)
    * - SS
      - 0.63 V, 100 C
-     - 351.7 to 448.1
-     - -46.2, 160.0
+     - 377.8 to 430.0
+     - -63.7, 204.4
    * - TT
      - 0.70 V, 25 C
-     - 262.2 to 326.4
-     - -50.7, 128.6
+     - 282.8 to 317.6
+     - -64.8, 161.0
    * - FF
      - 0.77 V, 0 C
-     - 211.5 to 257.7
-     - -48.9, 111.9
+     - 228.9 to 253.8
+     - -62.0, 138.3
 
 The clock-to-output columns give the earliest and the latest of the 128 bits, and setup and hold
 the worst bit, all at the first points of the tables (no slew at ``clk`` or at the data pin, and
@@ -231,5 +254,7 @@ the DEF's die, when the LEF, ``pin_order.csv`` or a timing model lists other por
 when the supply pins are not on M9 alone, and when a ``res_data`` clock-to-output arc at FF is not
 smaller than at SS. The last of these catches a fast model written with the slow corner loaded as
 well, which then carries the slow clock-to-output and hides hold misses at the top.
-``make handoff-check-bad`` shows the check failing on a copy with one pin taken out of the abstract
-and on a copy whose fast model is the slow one.
+It also fails when a pin shape or obstruction of the abstract, or a pin or special-net shape of the
+routed DEF, lies outside the outline. ``make handoff-check-bad`` shows the check failing on a copy
+with one pin taken out of the abstract, on a copy whose fast model is the slow one, and on a copy
+with a VDD stripe of the abstract moved 1 um north.

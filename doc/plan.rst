@@ -319,3 +319,8 @@ walked again through the same flops, leaf by leaf from the latest leaf at the fa
 earliest, so that a hop between leaves never captures later than it launches. That took the hold
 buffers of the routed block from 12,309 to 5,278. The last flop of each chain stays in place,
 because its output reaches ``scan_out`` through cells that synthesis may share with the function.
+
+In scan shift the constraints leave ``scan_en`` free, so that its own paths to the SE pins of the
+19,065 scan flops and 159 clock gates are timed for setup and hold at 10 ns. The flow's repairs cut
+its setup at the functional clock, because it changes only between shift and capture and its
+buffer tree alone takes about 1.3 ns at SS. Sign-off's figures for these paths are in the README.

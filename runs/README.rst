@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something. Figures are at SS with 5% OCV. Records of each run are
 in this folder. ``signoff.csv`` is written by ``signoff run signoff/cedar_emt.toml --record`` on
-the block of ``07_scan_restitch``, and every later whole sign-off run holds its main figures to
+the block of ``08_outline_at_62``, and every later whole sign-off run holds its main figures to
 within 2% of it.
 
 .. list-table::
@@ -89,3 +89,43 @@ within 2% of it.
      - 94 (adjusted capacity only)
      - 0
      - 11,194
+   * - ``08_outline_at_62``, first
+     - global route
+     - -89.5 (route estimate)
+     - -442
+     - -15.3 FF (route estimate)
+     - 41 (adjusted capacity only)
+     - n/a
+     - not kept
+   * - ``08_outline_at_62``, second
+     - GDS
+     - +25.3 (flow's extraction)
+     - 0
+     - +10.2 (flow's extraction)
+     - 24 (adjusted capacity only)
+     - 0
+     - not kept
+   * - ``08_outline_at_62``, third
+     - GDS, sign-off failed hold and IR drop
+     - +37.0 (sign-off)
+     - 0
+     - -1.7 FF (sign-off)
+     - 4 (adjusted capacity only)
+     - 0
+     - 11,104
+   * - ``08_outline_at_62``, fourth
+     - global route, stopped
+     - -3.0 (route estimate)
+     - 0
+     - +4.2 (route estimate)
+     - 12 (adjusted capacity only)
+     - n/a
+     - not kept
+   * - ``08_outline_at_62``
+     - GDS, SIGNOFF PASS
+     - +31.9 (sign-off)
+     - 0
+     - +25.0 SS, +5.7 FF (sign-off)
+     - 19 (adjusted capacity only)
+     - 0
+     - 11,218
