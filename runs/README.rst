@@ -129,3 +129,11 @@ within 2% of it.
      - 19 (adjusted capacity only)
      - 0
      - 11,218
+   * - ``09_release_1_0``
+     - GDS from a clean checkout, SIGNOFF PASS, release bars
+     - +31.9 (sign-off)
+     - 0
+     - +25.0 SS, +5.7 FF (sign-off)
+     - 19 (adjusted capacity only)
+     - 0
+     - 11,218
