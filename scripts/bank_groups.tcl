@@ -207,13 +207,7 @@ run_check bank_groups {
   if {$tree} {
     set_propagated_clock [all_clocks]
   }
-  if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-    set parasitics "extracted ($::env(SPEF))"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-  }
+  set parasitics [read_parasitics]
   puts "Layout $::env(DEF), SLOTS = $slots, clocks [expr {$tree ? "propagated" : "ideal"}], parasitics $parasitics"
 
   set ::registers {}

@@ -47,13 +47,7 @@ run_check clock_report {
   set_propagated_clock [all_clocks]
   set ::env(PLATFORM_DIR) [dict get [flow_settings PLATFORM_DIR] PLATFORM_DIR]
   source flow/setRC.tcl
-  if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-    set parasitics "extracted ($::env(SPEF))"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-  }
+  set parasitics [read_parasitics]
   set lines [list "Clocks of $::env(DEF) at $corner, parasitics $parasitics, times in ps" ""]
   set failures {}
 

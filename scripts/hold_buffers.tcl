@@ -108,13 +108,7 @@ run_check hold_buffers {
   } else {
     source flow/setRC.tcl
   }
-  if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-    set parasitics "extracted ($::env(SPEF))"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-  }
+  set parasitics [read_parasitics]
 
   # Hold buffers by kind
   set kinds {scan "scan input (SI)" data "data input (D or other)" macro "macro input" chained "chained"}

@@ -172,6 +172,16 @@ proc def_routing {def block} {
   return $routing
 }
 
+# Parasitics from $SPEF, or else estimated from placement, with a note of which for the report
+proc read_parasitics {} {
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    return "extracted ($::env(SPEF))"
+  }
+  estimate_parasitics -placement
+  return "estimated from placement"
+}
+
 # Run a check body, so that a step that cannot run ends the check with exit 2
 proc run_check {name body} {
   if {[catch {uplevel 1 $body} message]} {
