@@ -212,7 +212,10 @@ listed is ignored.
    * - 5
      - SEED
      - [123:122] hash select, [113:0] seed (its low W bits are used)
-   * - 0, 6 to 15
+   * - 6
+     - STATUS
+     - none (release 1.1; release 1.0 gives error 1)
+   * - 0, 7 to 15
      - none
      - error 1
 
@@ -264,6 +267,8 @@ The payload of each kind is below. Every payload bit that is not listed is 0.
      - [119:0] the slot's data bits, corrected. With an uncorrectable error they are the stored bits.
    * - SEED
      - [117:116] hash select
+   * - STATUS
+     - [31:16] uncorrectable count, [15:0] corrected count (see ECC event counts)
 
 Errors
 ~~~~~~
@@ -361,15 +366,53 @@ its capture, reads and writes alike, so two requests never meet on one macro in 
    * - a move of an entry between ways while lookups of its key run
      - a lookup captured between the two writes of the move sees the entry in both places or in
        neither, as the control plane ordered them
+   * - a LOOKUP or READ whose result has the corrected or uncorrectable bit, then STATUS in the next
+       cycle
+     - the STATUS result counts it
+   * - STATUS, then a LOOKUP or READ with an ECC event in the next cycle
+     - the event is counted by the following STATUS result, not this one
+   * - STATUS, STATUS in the next cycle
+     - the second result carries zero counts
+   * - STATUS, then STATUS some cycles later
+     - the second result counts only the events of the results captured between the two
+
+ECC event counts
+----------------
+
+Release 1.1 counts ECC events, so that the control plane can tell when to scrub without watching
+every result. Two 16-bit counters sit at the result registers. The corrected count goes up by one
+for every result that leaves with its corrected bit [120] set, and the uncorrectable count for every
+result that leaves with its uncorrectable bit [121] set. A LOOKUP result with both bits set adds one
+to each. A result leaves when it is loaded into the output registers with ``res_valid`` high, so a
+result that a reset drops is never counted. Each counter stops at 65,535 and holds there.
+
+A STATUS beat (opcode 6) changes no table, seed or staged head, and every request bit other than the
+opcode is ignored. Its result has op 6, the error, discarded, uncorrectable and corrected bits
+clear, the corrected count in payload [15:0], the uncorrectable count in payload [31:16], and
+payload bits [119:32] zero. The counts are those of every result with the corrected or uncorrectable
+bit that left before the STATUS result, back to the previous STATUS result or to the end of reset.
+Both counters are cleared at the edge at which the STATUS result leaves, so each event is reported
+in exactly one STATUS result. A STATUS result is never itself an event. Reset clears both counters,
+and a STATUS beat captured in the first cycle after reset returns zero counts.
+
+For example, a READ with a corrected error captured at edge 100, a LOOKUP that hits with an
+uncorrectable error in another slot at edge 101, and STATUS beats at edges 102 and 103 give results
+at edges 128 to 131. The first STATUS result carries corrected 1 and uncorrectable 1, and the second
+carries zero counts.
+
+Latency stays 28 cycles for every kind. Release 1.0 has no counters and treats opcode 6 as unknown,
+so its result is op 6 with error 1 and error code 1 in the payload, and the beat changes nothing.
+Opcodes 0 and 7 to 15 give error 1 in both releases.
 
 Reset
 -----
 
 Reset is synchronous, active low, and must be held for at least 300 cycles. While ``rst_n`` is low
-no request is captured and ``res_valid`` and ``res_data`` stay low. Reset clears the write stage,
-returns every seed to its default, and writes the all-zero word to every row of every macro, so
-every entry is invalid and clean afterwards. A result whose edge 28 falls at or after the first edge with ``rst_n`` low never appears, and
-results that left before it are not affected. For example, with ``rst_n`` first sampled low at edge
+no request is captured and ``res_valid`` and ``res_data`` stay low. Reset clears the write stage and
+the ECC event counters, returns every seed to its default, and writes the all-zero word to every row
+of every macro, so every entry is invalid and clean afterwards. A result whose edge 28 falls at or
+after the first edge with ``rst_n`` low never appears, and results that left before it are not
+affected. For example, with ``rst_n`` first sampled low at edge
 1,000, the request captured at edge 971 gives its result (loaded at edge 999) and the one captured at
 972 gives none.
 The first edge at which ``rst_n`` is high captures a request normally, and that request sees the
@@ -382,8 +425,10 @@ Scan
 ----
 
 In scan shift ``scan_en`` is high and ``clk`` runs at 100 MHz. Every flop is on one of 16 chains,
-from ``scan_in[k]`` to ``scan_out[k]``. The chains are balanced to within one flop, and a bit shifted
-in appears at ``scan_out`` after the chain's length in cycles. Each scan flop passes the shifted bit
-on inverted, so the n-th flop along a chain holds the bit inverted n times. A chain of odd length
-ends in an inverter, so every bit leaves ``scan_out`` as it entered. The chains' lengths and order are
-given with the netlist.
+from ``scan_in[k]`` to ``scan_out[k]``. In release 1.0 the chains are balanced to within one flop.
+Release 1.1 adds its 32 counter flops to chains 13 to 15 (10, 10 and 12), which reach the east end,
+so those chains are up to 12 flops longer than the others. A bit shifted in appears at ``scan_out``
+after the chain's length in cycles. Each scan flop passes the shifted bit on inverted, so the n-th
+flop along a chain holds the bit inverted n times. A chain of odd length ends in an inverter, so
+every bit leaves ``scan_out`` as it entered. The chains' lengths and order are given with the
+netlist.
