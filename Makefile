@@ -101,9 +101,12 @@ picture: images
 
 # Hand-off views
 # These rules read a routed block and build none, so that a kept block can be handed off as it is
-# (HANDOFF_RESULTS=FOLDER). Run 'make final' first for the block of this tree.
-HANDOFF_RESULTS ?= $(RESULTS)
+# (HANDOFF_RESULTS=FOLDER). The views are those of release 1.1, from the ECO block, and
+# handoff-check also holds its abstract and pin order to those of release 1.0 (handoff-1.0). Run
+# 'make eco-layout' first, or 'make final' for 1.0.
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF         ?= build/handoff
+HANDOFF_START   ?= build/handoff-1.0
 HANDOFF_CORNERS  = SS TT FF
 HANDOFF_BAD      = build/handoff-test
 handoff_session  = RESULTS_DIR=$(HANDOFF_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) $(layout_script)
@@ -134,7 +137,13 @@ handoff:
 	done
 
 handoff-check:
-	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_RESULTS)/6_final.def
+	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_RESULTS)/6_final.def \
+	  $(if $(HANDOFF_START),--same-as $(HANDOFF_START))
+
+# Views of the 1.0 block
+.PHONY: handoff-1.0
+handoff-1.0:
+	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS) HANDOFF=$(HANDOFF_START) HANDOFF_START=
 
 # Three damaged copies of the views must fail the check: one with a pin taken out of the abstract,
 # one whose fast view is the slow one, which is what a session with both corners loaded can write,
@@ -167,3 +176,4 @@ clean:
 
 # Checks of the RTL, netlists and layout
 include checks.mk
+include eco.mk

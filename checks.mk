@@ -105,8 +105,10 @@ CHECK_DEF   ?= $(RESULTS)/3_place.odb.def
 CHECK_START ?= $(RESULTS)/2_floorplan.odb.def
 CHECK_SLVT  ?= $(CHECK_DEF)
 CHECK_SPEF  ?=
+CHECK_ORDER ?= $(RESULTS)/scan_chains.txt
 check_layout = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 2 -exit
-FAULTS = macro_turned pin_on_east_edge chain_cut wire_on_m8 slvt_heavy return_stage_added macro_clock_late
+FAULTS = macro_turned pin_on_east_edge chain_cut wire_on_m8 slvt_heavy return_stage_added macro_clock_late \
+         scan_enable_inverted
 
 .PHONY: check-floorplan check-slvt check-bank-groups check-clocks check-faults
 
@@ -122,7 +124,7 @@ report-hold-buffers:
 
 # These rules don't depend on the layout steps, so that a damaged copy is checked as it is.
 check-floorplan:
-	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) SCAN_ORDER=$(RESULTS)/scan_chains.txt \
+	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) SCAN_ORDER=$(CHECK_ORDER) $(if $(CHAIN_SPREAD),CHAIN_SPREAD=$(CHAIN_SPREAD)) \
 	  $(check_layout) scripts/check_floorplan.tcl
 
 check-slvt:
@@ -170,6 +172,9 @@ ci-function:
 	python3 model/make_vectors.py --check
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 	$(MAKE) xcheck xcheck-bad
+	$(MAKE) eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-eco-function
+	$(MAKE) eco-xcheck
 
 ci-layout:
 	$(MAKE) final
@@ -181,7 +186,8 @@ ci-layout:
 	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF) SCAN_ORDER=$(ROUTED_ORDER)
 	$(SIGNOFF) run $(CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci-layout
 
-# Sign-off from a clean checkout: every check, then the project's own
+# Sign-off from a clean checkout: every check of 1.0, then of the release 1.1 ECO, each followed
+# by the project's own checks and the hand-off views
 signoff:
 	$(MAKE) final
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/cedar_emt
@@ -190,4 +196,6 @@ signoff:
 	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/SS.spef
 	$(MAKE) check-clocks CLOCK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/CORNER.spef
 	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF) SCAN_ORDER=$(ROUTED_ORDER)
+	$(MAKE) handoff-1.0
+	$(MAKE) eco-signoff
 	$(MAKE) handoff handoff-check

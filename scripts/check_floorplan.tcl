@@ -497,13 +497,17 @@ run_check check_floorplan {
   rule [expr {![llength $plain] && [dict size $flops]}] "every flop a scan flop" \
     "[dict size $flops] SDFH flops, [llength $plain] others" $plain
 
-  # Scan enable, through buffers only
+  # Scan enable, through buffers and inverter pairs
+  # The routed block's scan-enable tree also holds inverter pairs from the repairs, so an SE pin
+  # counts when it is reached through an even number of inverters.
   set scan_enable [[$block findBTerm scan_en] getNet]
   set enabled {}
-  set frontier [list $scan_enable]
+  set inverted {}
+  set frontier [list [list $scan_enable 0]]
   while {[llength $frontier]} {
     set next {}
-    foreach net $frontier {
+    foreach item $frontier {
+      lassign $item net parity
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
@@ -511,11 +515,16 @@ run_check check_floorplan {
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
         if {[dict exists $flops [$inst getName]] && [[$iterm getMTerm] getName] eq "SE"} {
-          dict set enabled [$inst getName] 1
-        } elseif {[string match BUF* $master_name] || [string match HB* $master_name]} {
+          if {$parity} {
+            dict set inverted [$inst getName] 1
+          } else {
+            dict set enabled [$inst getName] 1
+          }
+        } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+          set flip [expr {[string match INV* $master_name] ? !$parity : $parity}]
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
+              lappend next [list [$output getNet] $flip]
             }
           }
         }
@@ -527,8 +536,9 @@ run_check check_floorplan {
     if {[dict exists $enabled $name]} continue
     set name
   }]
-  rule [expr {![llength $unenabled]}] "scan_en reaches every SE" \
-    "[dict size $enabled] of [dict size $flops] through buffers" $unenabled
+  rule [expr {![llength $unenabled] && ![dict size $inverted]}] "scan_en reaches every SE" \
+    "[dict size $enabled] of [dict size $flops] through buffers and inverter pairs, [dict size $inverted] inverted" \
+    [concat $unenabled [lmap name [dict keys $inverted] {string cat "$name inverted"}]]
 
   # Scan chains
   set broken {}
@@ -579,8 +589,11 @@ run_check check_floorplan {
   }
   rule [expr {![llength $broken]}] "16 scan chains traced" \
     "[dict size $chained] of [dict size $flops] flops, lengths [join [lsort -integer -unique $lengths] /]" $broken
+  # Release 1.1 adds its 32 counter flops to chains 13 to 15 only, which then run up to 12 flops
+  # longer than the others (CHAIN_SPREAD=12). The chains of 1.0 differ by one flop at most.
+  set limit [expr {[info exists ::env(CHAIN_SPREAD)] ? $::env(CHAIN_SPREAD) : 1}]
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  rule [expr {$spread <= 1}] "scan chains balanced" \
+  rule [expr {$spread <= $limit}] "scan chains balanced within $limit" \
     "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, a spread of $spread"
 
   # Chain order file

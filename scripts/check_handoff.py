@@ -510,10 +510,29 @@ def compare(what, found, expected, failures):
     failures.append(f"{what} pins differ from the netlist: {'; '.join(text)}")
 
 
+def same_views(views, reference, failures):
+    """An ECO keeps the outline and the pins, so its abstract and pin order equal the start's."""
+    for name in (f"{DESIGN}.lef", "pin_order.csv"):
+        ours = [line for line in (views / name).read_text().splitlines() if not line.startswith("#")]
+        theirs = [line for line in (reference / name).read_text().splitlines() if not line.startswith("#")]
+        if not theirs:
+            raise Unreadable(f"{reference / name} is empty")
+        if ours == theirs:
+            print(f"handoff-check: {name} equals that of {reference}")
+            continue
+        first = next((index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b), min(len(ours), len(theirs)))
+        failures.append(f"{name} differs from that of {reference}, first at line {first + 1}")
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_handoff.py VIEWS_FOLDER ROUTED_DEF")
-    views, routed = Path(sys.argv[1]), Path(sys.argv[2])
+    arguments = sys.argv[1:]
+    reference = None
+    if len(arguments) == 4 and arguments[2] == "--same-as":
+        reference = Path(arguments[3])
+        arguments = arguments[:2]
+    if len(arguments) != 2:
+        sys.exit("usage: check_handoff.py VIEWS_FOLDER ROUTED_DEF [--same-as START_VIEWS_FOLDER]")
+    views, routed = Path(arguments[0]), Path(arguments[1])
     failures = []
 
     # Every view present
@@ -556,6 +575,8 @@ def main():
             print(f"handoff-check: {name} has {len(pin['shapes'])} shapes on M9")
     if not obstructions:
         failures.append("LEF has no obstructions")
+    if reference is not None:
+        same_views(views, reference, failures)
 
     # Every shape inside the outline
     def beyond(shape):
