@@ -185,6 +185,8 @@ ci-layout:
 	$(MAKE) check-clocks
 	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF) SCAN_ORDER=$(ROUTED_ORDER)
 	$(SIGNOFF) run $(CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci-layout
+	$(MAKE) eco-layout
+	$(MAKE) eco-equivalence eco-equivalence-layout
 
 # Sign-off from a clean checkout: every check of 1.0, then of the release 1.1 ECO, each followed
 # by the project's own checks and the hand-off views

@@ -12,3 +12,16 @@ cedar_emt,setup_slack_ns,0.031851
 cedar_emt,synth_cells,48109
 cedar_emt,timed_endpoints,106028
 cedar_emt,wire_length_um,1.63275e+06
+cedar_emt_eco,bench_lookups_per_us,1312
+cedar_emt_eco,cell_area_um2,11248.1
+cedar_emt_eco,core_area_um2,15793.9
+cedar_emt_eco,die_area_um2,88653.4
+cedar_emt_eco,excepted_endpoints,0
+cedar_emt_eco,exceptions,1
+cedar_emt_eco,hold_slack_ns,0.005681
+cedar_emt_eco,period_ns,0.7407
+cedar_emt_eco,power_mw,289.142
+cedar_emt_eco,setup_slack_ns,0.021552
+cedar_emt_eco,synth_cells,48250
+cedar_emt_eco,timed_endpoints,106188
+cedar_emt_eco,wire_length_um,1.63521e+06
