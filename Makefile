@@ -145,10 +145,10 @@ handoff-check:
 handoff-1.0:
 	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS) HANDOFF=$(HANDOFF_START) HANDOFF_START=
 
-# Three damaged copies of the views must fail the check: one with a pin taken out of the abstract,
+# Four damaged copies of the views must fail the check: one with a pin taken out of the abstract,
 # one whose fast view is the slow one, which is what a session with both corners loaded can write,
-# and one with a VDD strap of the abstract moved 1 um north, past the outline. Unchanged views are
-# linked, not copied.
+# one with a VDD strap of the abstract moved 1 um north, past the outline, and a 1.0 pin order
+# without its last pin, which the 1.1 views must equal. Unchanged views are linked, not copied.
 handoff_copy = rm -rf $(1) && mkdir -p $(1) && ln -s $(abspath $(wildcard $(HANDOFF)/*)) $(1)/
 
 handoff-check-bad:
@@ -170,6 +170,12 @@ handoff-check-bad:
 	! cmp -s $(HANDOFF)/cedar_emt.lef $(HANDOFF_BAD)/outline/cedar_emt.lef
 	! python3 scripts/check_handoff.py $(HANDOFF_BAD)/outline $(HANDOFF_RESULTS)/6_final.def > $(HANDOFF_BAD)/outline.log
 	grep 'LEF pins VDD reach outside the outline, first VDD on M9 at' $(HANDOFF_BAD)/outline.log
+	rm -rf $(HANDOFF_BAD)/start && mkdir -p $(HANDOFF_BAD)/start
+	cp $(HANDOFF_START)/cedar_emt.lef $(HANDOFF_BAD)/start/
+	sed '$$d' $(HANDOFF_START)/pin_order.csv > $(HANDOFF_BAD)/start/pin_order.csv
+	! python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_RESULTS)/6_final.def --same-as $(HANDOFF_BAD)/start \
+	  > $(HANDOFF_BAD)/start.log
+	grep 'pin_order.csv differs from that of $(HANDOFF_BAD)/start' $(HANDOFF_BAD)/start.log
 
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)
