@@ -14,7 +14,7 @@ ECO_ORDER   = $(ECO_RESULTS)/scan_chains_eco.txt
 ECO_SPLICE  = $(ECO_SRC)/rtl/emt_status.sv flow/eco/emt_status_splice.sv
 
 .PHONY: eco-sources eco-synth eco-unit eco-layout eco-xcheck eco-equivalence eco-equivalence-layout \
-        eco-checks eco-signoff eco-image
+        eco-checks eco-signoff eco-image eco-picture
 
 # Patched copy of the RTL, model and bench, with the vectors of the patched model
 eco-sources:
@@ -73,6 +73,11 @@ eco-image: eco-layout
 	  IMAGE_ZOOM_FILE=$(FLOW_BUILD)/cedar_emt_eco_east.png \
 	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads $(THREADS) \
 	  -exit flow/eco/image.tcl
+
+# The README's picture and the run record's east end, from the ECO block
+eco-picture: eco-image
+	convert $(FLOW_BUILD)/cedar_emt_eco.png -resize 746x doc/images/cedar_emt.png
+	convert $(FLOW_BUILD)/cedar_emt_eco_east.png -resize 500x runs/images/10_eco_east.png
 
 # Four-state run of the patched RTL from reset
 eco-xcheck: eco-sources $(CELL_MODELS)

@@ -3,8 +3,11 @@ Runs
 
 Each row is a run that decided something. Figures are at SS with 5% OCV. Records of each run are
 in this folder. ``signoff.csv`` is written by ``signoff run signoff/cedar_emt.toml --record`` on
-the block of ``08_outline_at_62``, and every later whole sign-off run holds its main figures to
-within 2% of it.
+the block of ``08_outline_at_62``, and by ``signoff run signoff/cedar_emt_eco.toml --record`` on
+the ECO block of ``10_eco_status`` (the rows named ``cedar_emt_eco``), and every later whole
+sign-off run of either holds its main figures to within 2% of them. Rows from ``10_eco_status``
+on are the release 1.1 ECO on the routed 1.0 block, whose overflow is that of 1.0, because the
+incremental route adds none.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +140,35 @@ within 2% of it.
      - 19 (adjusted capacity only)
      - 0
      - 11,218
+   * - ``10_eco_status``, first
+     - ECO repair, dropped
+     - -123.2 (flow's extraction)
+     - not kept
+     - misread, no fast-corner parasitics
+     - none added (incremental)
+     - 0
+     - not kept
+   * - ``10_eco_status``, second
+     - ECO GDS
+     - -97.4 before repair, +16.1 after (flow's extraction)
+     - 0
+     - +8.6 FF (flow's extraction)
+     - none added (incremental)
+     - 0
+     - not kept
+   * - ``10_eco_status``, third
+     - ECO GDS, sign-off failed parasitics, power and IR drop
+     - +21.6 (sign-off)
+     - 0
+     - +3.6 FF (sign-off, 85 nets without full parasitics)
+     - none added (incremental)
+     - 0
+     - 11,248
+   * - ``10_eco_status``
+     - ECO GDS, SIGNOFF PASS
+     - +21.6 (sign-off)
+     - 0
+     - +25.0 SS, +5.7 FF (sign-off)
+     - none added (incremental)
+     - 0
+     - 11,248
