@@ -111,3 +111,79 @@ names the test or run that must show the fix, and its outcome on the design as i
        WRITE_KEY after a rejected head gets the nothing-staged error.
      - Directed case and bench run ``test=malformed``: valid head, malformed head, WRITE_KEY, then
        a lookup of the old entry. Case ``rejected_head_keeps_entry`` passes; with the stage kept on a malformed head, the vectors and malformed runs fail.
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (ECC event counts as an ECO on the routed 1.0 block) was reviewed before
+work by one reader who had the requirements, the plan, and the 1.0 specification, RTL and routed
+block. The counting held in ordinary traffic, back-to-back and repeated STATUS beats, malformed
+READs, resets in mid-traffic, a STATUS right after reset and saturation. The findings below changed
+the plan as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - E1
+     - A synthesis of a patched ``emt_result`` maps the 33 cones of the changed result bits anew.
+       Its cells can go in only by removing the 1.0 NOR2 gates, which breaks the frozen placement,
+       or by leaving them unused. No installed tool gives a netlist difference, and a netlist whose
+       top is ``emt_result`` can't serve sign-off's equivalence and gate-level checks.
+     - high
+     - ``emt_result`` stays. A new unit ``emt_status`` between ``emt_reorder`` and ``emt_result`` is
+       synthesized alone and spliced onto the 33 nets from the transport QN pins to the 1.0
+       NOR2 gates. A synthesis of the whole patched copy is ``files.synth`` of the ECO's
+       sign-off.
+     - ECO sign-off: frozen (placement, no start cell removed), equiv and rtl against the patched
+       RTL, gatesim on both netlists. The ECO sign-off passes: frozen shows no change of ports, placement, pins, pin
+       order, outline or clock tree, no 1.0 cell moved or removed, and equiv, rtl and gatesim pass
+       (``runs/10_eco_status.rst``).
+   * - E2
+     - Counter flops on the nearest clock leaf: most free sites at the east end lie nearest to
+       leaves behind a transport-stage gate. A READ with a corrected error that leaves with no
+       traffic behind it then gives the counter no edge, and a later STATUS reads 0.
+     - high
+     - Counter flops on the result registers' leaves, which no gate drives, at most three to a
+       leaf.
+     - Bench run ``test=status``: isolated READ and LOOKUP with a corrected and an uncorrectable
+       error, 30 or more idle cycles, then STATUS. The run passes in sign-off's bench check and on both netlists in its
+       gate-level check. Every mutant drawn in ``emt_status`` is caught.
+   * - E3
+     - Spreading 32 new flops over all 16 chains to keep them within one flop adds about 4 mm of
+       scan wire in long nets across the spine, one of them over the scan flop's capacitance limit.
+     - medium
+     - The flops join chains 13 to 15, which reach the east end, in groups of 10, 10 and 12, each
+       even so that the chain keeps its inversion parity. The chains then differ by up to 12
+       flops, which the specification and the floorplan check state.
+     - Scan shift through all 16 chains of the ECO netlist, floorplan check with a spread of 12,
+       electrical check in the ECO sign-off. Scan shift passes through all 16 chains of the
+       ECO netlist (1,191 to 1,203 flops), the floorplan check passes with a spread of 12, and so
+       does the electrical check. The three split hops add 133 um of scan wire.
+   * - E4
+     - With the 1.1 interface only as a patch, the checkout's specification would still say that
+       opcode 6 gives error 1 while the handed-off block returns counts.
+     - low
+     - The documents in the tree describe 1.1 and say what 1.0 does. Only the RTL, model and bench
+       changes are patches.
+     - Cedar-EMT interface (ECC event counts) against the bench's STATUS cases. The interface specification gives STATUS and 1.0's error 1, and
+       the cases of ``tests/cases/status`` agree with it through the patched model.
+   * - F1
+     - In a clean rebuild of 1.0 the mutant draw held 20 control mutants, and the design's own bench
+       caught 14, exactly the release bar. Four mutants of the clock gates' reset term (92, 94, 95,
+       99) were caught only by the clock-gate check, which is bound inside the design and does not
+       count at a release. The draw moves with the proofs that finish in time, so one more survivor
+       would fail a release.
+     - medium
+     - No test at the ports can catch them: each gate loads registers that are read only under a
+       flag that reset clears and that loads at the same edge (``tb/README.rst``, Reset term of the
+       clock gates). The design and the draw stay as they are, and each run's figure is stated
+       with its survivors and its margin to the bar.
+     - Mutant runs: the 1.0 release draw caught 17 of 20 (margin 3), the later 1.0 draw 14 of 20
+       (margin 0), and the 1.1 draw 14 of 20 by the design's own bench (margin 0) and 18 of 20
+       with the clock-gate check.

@@ -324,3 +324,62 @@ In scan shift the constraints leave ``scan_en`` free, so that its own paths to t
 19,065 scan flops and 159 clock gates are timed for setup and hold at 10 ns. The flow's repairs cut
 its setup at the functional clock, because it changes only between shift and capture and its
 buffer tree alone takes about 1.3 ns at SS. Sign-off's figures for these paths are in the README.
+
+Release 1.1: ECC event counts
+-----------------------------
+
+Release 1.1 adds the ECC event counters and the STATUS beat of the interface specification (Cedar-EMT
+interface, ECC event counts) as a functional ECO on the routed 1.0 block. The outline, pins,
+placement, clock tree and grid of 1.0 stay as they are, and every 1.0 cell keeps its place and its
+connections but for the 33 inputs that take the override.
+
+The RTL change is the unit ``emt_status``, placed between the last transport stage of
+``emt_reorder`` and ``emt_result``. It holds the two 16-bit counters, counts from bits [121:120] of
+the beat that enters the result registers when that beat leaves, and on a STATUS beat replaces the
+error bit and payload [31:0] with the counts. Every other bit passes through as a wire. The 1.0
+decode already treats opcode 6 as a beat that touches nothing, so no other unit changes. The 1.0
+RTL stays locked, and ``eco/rtl.patch`` adds the unit and its instance to a copy.
+
+Splice
+~~~~~~
+
+In the routed 1.0 block each ``res_data`` input is a NOR2 of a transport-stage QN (the beat
+inverted) and the inverted present signal, followed by hold buffers. We synthesize
+``emt_status`` alone inside a small wrapper (``flow/eco/emt_status_splice.sv``) whose ports are the
+inverted nets that the block already has: the transport QN of the opcode, error, flag and payload
+bits, the QN of the transport valid bit, and a copy of ``rst_n``. Its outputs are the inverted
+override, which the 33 NOR2 inputs of ``res_data[123]`` and ``res_data[31:0]`` move onto. No
+inverter is added on either side, and the other 95 result bits keep their wiring.
+
+The counter flops sit on the clock leaves of the result registers, which no clock gate drives, so
+that an event is counted even when no traffic follows it. Each leaf takes at most three of them.
+They take ``rst_n`` itself, as the result registers do, so the counts clear in the first cycle of
+reset. ``rst_n`` arrives late (its port budget is 40% of the period), so the unit is synthesized
+with the reset 450 ps into the cycle and the transport outputs at 150 ps, which keeps the reset out
+of the counters' carry logic.
+
+The new cells start at the mean place of the 1.0 cells that they connect to and are legalized into
+free sites with every 1.0 cell locked. The 32 flops join scan chains 13 to 15, which reach the east
+end, in groups of 10, 10 and 12, so that each chain keeps its inversion parity. Each group is split
+in at the hop of its chain that it lengthens least. Chains 13 to 15 are then 1,201, 1,201 and 1,203
+flops long against 1,191 and 1,192 for the others, a spread of 12.
+
+Route and repair
+~~~~~~~~~~~~~~~~
+
+The nets of the new cells, the beat nets that lost their NOR2 pins and the split scan hops lose
+their 1.0 wires and are routed again, globally and then in detail, while every other wire of 1.0
+stays. The repair then works only where the splice broke timing: start cells keep their masters, so
+setup repair can only size the new cells and buffer their nets, and each new register input (new
+flops and the flops after the split hops) that comes within 10 ps of hold gets one buffer. The same
+10 ps was the margin of the 1.0 routed repair. Fill and GDS follow as in 1.0.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO has its own targets, held by sign-off's [frozen] check and goals against the routed 1.0
+DEF. No 1.0 cell may move or be removed, and the ports, pins, pin order, outline and clock tree
+(less the new sinks) stay. The unit synthesizes to 188 cells, 32 of them flops. Setup repair on the
+unit's own nets and a few hold buffers add up to about 50 more, so the ECO may add at most 260
+cells. It touches about 250 nets in the splice and up to 180 in the repair, so at most 450 nets may
+be routed again.
