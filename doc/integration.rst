@@ -7,14 +7,33 @@ results to the action stage on the east edge, exactly 28 cycles later (Cedar-EMT
 beat). These notes are for the switch top level, which places the block as a hard macro from the
 views below.
 
-Every figure here was read from two runs on the routed block of the run record "Outline at 62% and
-closure" (``runs/08_outline_at_62.rst``). The first is the whole sign-off run on that block,
-which gave SIGNOFF PASS. The second is ``make handoff`` and ``make handoff-check`` on the same block.
+These notes describe release 1.1, which adds ECC event counts behind a STATUS beat (opcode 6) as a
+functional ECO on the routed 1.0 block. Every figure here was read from two runs on the ECO block
+of the run record "ECC event counts by ECO" (``runs/10_eco_status.rst``). The first is the whole
+sign-off run on that block, which gave SIGNOFF PASS. The second is ``make handoff`` and ``make
+handoff-check`` on the same block.
+
+Changes from 1.0
+----------------
+
+For the top, release 1.1 changes the function of opcode 6 and the timing views, and nothing else.
+
+* Opcode 6 is STATUS. Its result carries the counts of results that left with the corrected or
+  the uncorrectable bit set, and clears them (Cedar-EMT interface, ECC event counts). In 1.0 it
+  gave error 1. Latency stays 28 cycles for every kind.
+* The outline, the pins and their order, the supply stripes and the abstract are those of 1.0.
+  The hand-off check shows that ``cedar_emt.lef`` and ``pin_order.csv`` equal 1.0's line for line.
+* The timing models, netlist, SPEF and GDS are new. The result registers' clock leaves carry the
+  32 counter flops too, which moves the latest ``res_data`` clock-to-output by 4.8 ps at SS. Setup
+  and hold at the inputs are unchanged.
+* Scan chains 13 to 15 are 10, 10 and 12 flops longer (Scan, below).
+
+The views of 1.0 are still built by ``make final handoff-1.0``, into ``build/handoff-1.0/``.
 
 Views
 -----
 
-``make final handoff`` writes the views into ``build/handoff/``. To hand off a block that was kept
+``make eco-layout handoff`` writes the views of the ECO block into ``build/handoff/``. To hand off a block that was kept
 elsewhere, give its results folder as ``HANDOFF_RESULTS=FOLDER``. The hand-off rules read that
 block and build nothing. ``make handoff-check`` then checks the views against the netlist and the
 routed DEF.
@@ -45,7 +64,7 @@ routed DEF.
      - every signal port with its edge, layer and centre in um, in order along each edge
 
 The kit has one set of extraction rules, so one SPEF serves every corner. Sign-off's own
-extraction of this block gave 311.11 pF of wire capacitance at SS, TT and FF alike.
+extraction of this block gave 311.58 pF of wire capacitance at SS, TT and FF alike.
 
 ``cedar_emt.sdc`` sources the sign-off helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
 so it can only be read where that helper is installed. ``cedar_emt_resolved.sdc`` needs no helper.
@@ -100,7 +119,7 @@ Every stripe runs exactly from the south edge to the north edge (y = 0 to 207.63
 shape of the block, in the layout or in the abstract, lies outside the outline.
 
 Sign-off's static IR check, with each net held ideal over its 20 stripes, gave a worst drop inside
-the block of 17.7 mV on VDD (2.53%) and 16.5 mV on VSS (2.36%) at TT and 0.70 V, for 289.0 mW in the
+the block of 17.7 mV on VDD (2.53%) and 16.5 mV on VSS (2.36%) at TT and 0.70 V, for 289.1 mW in the
 workload test. The block was held to 3% per rail. The drop of the top's own grid up to the stripes
 adds to these figures, so of the 3% that the specification allows per rail, the top's grid may take
 0.47% on VDD (3.3 mV) and 0.64% on VSS (4.5 mV) at the stripes. The macros' power comes only from their view, so sign-off marks power and
@@ -123,16 +142,16 @@ mean arrival at the registers is the time from which the port budgets count.
      - Mean register arrival, sign-off (ps)
    * - SS
      - 141.4 to 339.2
-     - 312.5
+     - 312.6
    * - TT
      - 106.3 to 259.2
-     - 230.4
+     - 230.5
    * - FF
      - 85.2 to 217.5
-     - 185.8
+     - 185.9
 
 Model figures are the first points of their tables (no slew at ``clk``). The port registers lie
-within 34.5 ps of the mean at SS in sign-off (27.1 ps at TT, 22.2 ps at FF).
+within 37.7 ps of the mean at SS in sign-off, against 34.5 ps in 1.0.
 
 The top should balance its tree so that the block's registers are clocked together with the
 registers that drive and capture its buses, which means driving ``clk`` early by about the mean
@@ -141,12 +160,16 @@ arrival above.
 Scan
 ~~~~
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,191 or 1,192 flops each.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 13 and 14 have 1,201
+flops and chain 15 has 1,203, because the 32 counter flops of 1.1 joined them at the east end.
+Chains 0 to 8 have 1,192 flops and chains 9 to 12 have 1,191, as in 1.0, and the order of every
+chain is given with the netlist.
 ``scan_en`` is low in functional mode, where sign-off holds it at 0 by case analysis, and high in
 scan shift, where ``clk`` runs at 100 MHz. In scan shift ``scan_en`` is timed like any input, with
-4 ns of input delay, and its paths to the 19,224 SE pins had 4,378 ps of setup slack at SS and
-69.7 ps of hold slack at FF at sign-off. The whole shift mode had 4,378 ps of setup and 5.7 ps of
-hold slack. A chain shifts one bit per cycle, so a full load takes 1,192 cycles.
+4 ns of input delay, and its paths to the 19,224 SE pins of 1.0 had 4,378 ps of setup slack at SS
+and 69.7 ps of hold slack at FF at that block's sign-off. In 1.1 there are 19,256 SE pins, and the
+whole shift mode had 4,378 ps of setup and 5.7 ps of hold slack. A chain shifts one bit per cycle,
+so a full load takes 1,203 cycles.
 
 The timing models are of the functional mode alone. ``scan_en`` therefore has no arcs in them,
 while ``scan_in`` has setup and hold checks and ``scan_out`` has clock-to-output arcs at the
@@ -219,15 +242,15 @@ loaded.
      - ``req_data`` setup, hold (ps)
    * - SS
      - 0.63 V, 100 C
-     - 377.8 to 430.0
+     - 379.2 to 434.8
      - -63.7, 204.4
    * - TT
      - 0.70 V, 25 C
-     - 282.8 to 317.6
+     - 284.0 to 320.8
      - -64.8, 161.0
    * - FF
      - 0.77 V, 0 C
-     - 228.9 to 253.8
+     - 229.8 to 256.3
      - -62.0, 138.3
 
 The clock-to-output columns give the earliest and the latest of the 128 bits, and setup and hold
@@ -255,6 +278,7 @@ when the supply pins are not on M9 alone, and when a ``res_data`` clock-to-outpu
 smaller than at SS. The last of these catches a fast model written with the slow corner loaded as
 well, which then carries the slow clock-to-output and hides hold misses at the top.
 It also fails when a pin shape or obstruction of the abstract, or a pin or special-net shape of the
-routed DEF, lies outside the outline. ``make handoff-check-bad`` shows the check failing on a copy
-with one pin taken out of the abstract, on a copy whose fast model is the slow one, and on a copy
-with a VDD stripe of the abstract moved 1 um north.
+routed DEF, lies outside the outline, and when the abstract or the pin order differs from 1.0's.
+``make handoff-check-bad`` shows the check failing on a copy with one pin taken out of the
+abstract, on a copy whose fast model is the slow one, on a copy with a VDD stripe of the abstract
+moved 1 um north, and against a 1.0 pin order without its last pin.
