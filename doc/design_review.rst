@@ -185,5 +185,6 @@ the plan as the fix column says.
        clock gates). The design and the draw stay as they are, and each run's figure is stated
        with its survivors and its margin to the bar.
      - Mutant runs: the 1.0 release draw caught 17 of 20 (margin 3), the later 1.0 draw 14 of 20
-       (margin 0), and the 1.1 draw 14 of 20 by the design's own bench (margin 0) and 18 of 20
-       with the clock-gate check.
+       (margin 0), the 1.1 draw of ``make signoff`` 14 of 20 by the design's own bench (margin 0)
+       and 18 of 20 with the clock-gate check, and the 1.1 release run 17 of 20 (margin 3,
+       ``runs/11_release_1_1.rst``).

@@ -172,3 +172,11 @@ incremental route adds none.
      - none added (incremental)
      - 0
      - 11,248
+   * - ``11_release_1_1``
+     - ECO GDS from a clean checkout, SIGNOFF PASS, release bars
+     - +21.6 (sign-off)
+     - 0
+     - +25.0 SS, +5.7 FF (sign-off)
+     - none added (incremental)
+     - 0
+     - 11,248
