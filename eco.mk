@@ -36,16 +36,15 @@ eco-unit: eco-sources
 	@$(STAGE) $(ECO_STAMPS)/unit $(ECO_BUILD)/unit/emt_status_splice.v $(ECO_SPLICE) constraints/eco_status.sdc \
 	  tools/synth.tcl -- '$(call synthesize_unit,$(ECO_BUILD)/unit,emt_status_splice,$(ECO_SPLICE),constraints/eco_status.sdc)'
 
-# ECO steps on the routed 1.0 database, each saving a database
-# $(call eco_step,NAME,INPUTS,SCRIPT,VARIABLES)
-eco_session = RESULTS_DIR=$(ECO_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) LAYER_PARASITICS_FILE=$(abspath tools/parasitics.tcl)
-eco_step = @$(STAGE) $(ECO_STAMPS)/$(1) $(ECO_RESULTS)/$(1).odb $(2) $(3) $(LAYOUT_TOOL_FILES) -- \
-  '$(eco_session) $(4) $(layout_script) $(3) > $(ECO_RESULTS)/$(1).log 2>&1 \
-  || { tail -20 $(ECO_RESULTS)/$(1).log; exit 1; }; grep "^Splice:" $(ECO_RESULTS)/$(1).log || true'
-
+# ECO steps on the routed 1.0 database, each a session of its own that saves a database
 # $(call eco_session_log,LOG,VARIABLES,SCRIPT)
+eco_session = RESULTS_DIR=$(ECO_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) LAYER_PARASITICS_FILE=$(abspath tools/parasitics.tcl)
 eco_session_log = $(eco_session) $(2) $(layout_script) $(3) > $(ECO_RESULTS)/$(1).log 2>&1 \
-  || { tail -20 $(ECO_RESULTS)/$(1).log; exit 1; }; grep "^Repair:\|^eco_" $(ECO_RESULTS)/$(1).log || true
+  || { tail -20 $(ECO_RESULTS)/$(1).log; exit 1; }; grep "^Splice:\|^Repair:\|^eco_" $(ECO_RESULTS)/$(1).log || true
+
+# $(call eco_step,NAME,INPUTS,SCRIPT,VARIABLES)
+eco_step = @$(STAGE) $(ECO_STAMPS)/$(1) $(ECO_RESULTS)/$(1).odb $(2) $(3) $(LAYOUT_TOOL_FILES) -- \
+  '$(call eco_session_log,$(1),$(4),$(3))'
 
 eco-layout: final eco-unit
 	@mkdir -p $(ECO_RESULTS)
@@ -55,7 +54,7 @@ eco-layout: final eco-unit
 	  UNIT_NETLIST=$(ECO_BUILD)/unit/emt_status_splice.v SCAN_ORDER=$(RESULTS)/scan_chains_cts.txt)
 	$(call eco_step,eco_2_route,$(ECO_RESULTS)/eco_1_splice.odb,flow/eco/route.tcl)
 	@$(STAGE) $(ECO_STAMPS)/eco_3_repair $(ECO_RESULTS)/eco_3_repair.odb $(ECO_RESULTS)/eco_2_route.odb \
-	  $(ECO_RESULTS)/eco.sdc flow/eco/extract.tcl flow/eco/repair.tcl $(LAYOUT_TOOL_FILES) -- \
+	  $(ECO_RESULTS)/eco.sdc flow/eco/load.tcl flow/eco/extract.tcl flow/eco/repair.tcl $(LAYOUT_TOOL_FILES) -- \
 	  '$(call eco_session_log,eco_2_route_timing,ECO_STAGE=eco_2_route,flow/eco/extract.tcl) && \
 	  $(call eco_session_log,eco_3_repair,,flow/eco/repair.tcl) && \
 	  $(call eco_session_log,eco_3_repair_timing,ECO_STAGE=eco_3_repair,flow/eco/extract.tcl)'

@@ -5,20 +5,7 @@ set results $::env(RESULTS_DIR)
 set platform $::env(PLATFORM_DIR)
 set stage $::env(ECO_STAGE)
 
-define_corners slow fast
-foreach flavour {LVT SLVT} {
-  foreach group {INVBUF AO OA SIMPLE SEQ} {
-    read_liberty -corner slow [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*]
-    read_liberty -corner fast [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_FF_nldm_2*.lib*]
-  }
-}
-read_liberty -corner slow $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty -corner fast $platform/lib/NLDM/fakeram_256x128.lib
-read_db $results/$stage.odb
-read_sdc $results/eco.sdc
-set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-
+source [file join [file dirname [info script]] load.tcl]
 
 # Both corners read the one extraction that the kit's rules give, as in the final report.
 define_process_corner -ext_model_index 0 X

@@ -1,20 +1,9 @@
 # Repair of what the splice broke, on the wires that the route step's extraction gives
 set results $::env(RESULTS_DIR)
 set platform $::env(PLATFORM_DIR)
+set stage eco_2_route
 
-define_corners slow fast
-foreach flavour {LVT SLVT} {
-  foreach group {INVBUF AO OA SIMPLE SEQ} {
-    read_liberty -corner slow [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*]
-    read_liberty -corner fast [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_FF_nldm_2*.lib*]
-  }
-}
-read_liberty -corner slow $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty -corner fast $platform/lib/NLDM/fakeram_256x128.lib
-read_db $results/eco_2_route.odb
-read_sdc $results/eco.sdc
-set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
 set new_cells {}
@@ -25,8 +14,8 @@ foreach name [split [string trim [read $file]] \n] {
 close $file
 
 # Both corners read the one extraction that the kit's rules give, as in the final report.
-read_spef -corner slow $results/eco_2_route.spef
-read_spef -corner fast $results/eco_2_route.spef
+read_spef -corner slow $results/$stage.spef
+read_spef -corner fast $results/$stage.spef
 set setup [worst_slack -max]
 
 # Repair
