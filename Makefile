@@ -101,10 +101,10 @@ picture: images
 
 # Hand-off views
 # These rules read a routed block and build none, so that a kept block can be handed off as it is
-# (HANDOFF_RESULTS=FOLDER). The views are those of release 1.1, from the ECO block, and
-# handoff-check also holds its abstract and pin order to those of release 1.0 (handoff-1.0). Run
-# 'make eco-layout' first, or 'make final' for 1.0.
-HANDOFF_RESULTS ?= $(ECO_RESULTS)
+# (HANDOFF_RESULTS=FOLDER). The views are those of release 1.2, and handoff-check also holds its
+# abstract and pin order to those of release 1.0 (handoff-1.0). Run 'make final-1.2' first,
+# 'make eco-layout' for 1.1 (handoff-1.1) or 'make final' for 1.0.
+HANDOFF_RESULTS ?= $(RESULTS_1_2)
 HANDOFF         ?= build/handoff
 HANDOFF_START   ?= build/handoff-1.0
 HANDOFF_CORNERS  = SS TT FF
@@ -140,15 +140,18 @@ handoff-check:
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_RESULTS)/6_final.def \
 	  $(if $(HANDOFF_START),--same-as $(HANDOFF_START))
 
-# Views of the 1.0 block
-.PHONY: handoff-1.0
+# Views of the 1.0 block, and of the 1.1 ECO block
+.PHONY: handoff-1.0 handoff-1.1
 handoff-1.0:
 	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS) HANDOFF=$(HANDOFF_START) HANDOFF_START=
+
+handoff-1.1:
+	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=build/handoff-1.1
 
 # Four damaged copies of the views must fail the check: one with a pin taken out of the abstract,
 # one whose fast view is the slow one, which is what a session with both corners loaded can write,
 # one with a VDD strap of the abstract moved 1 um north, past the outline, and a 1.0 pin order
-# without its last pin, which the 1.1 views must equal. Unchanged views are linked, not copied.
+# without its last pin, which the 1.2 views must equal. Unchanged views are linked, not copied.
 handoff_copy = rm -rf $(1) && mkdir -p $(1) && ln -s $(abspath $(wildcard $(HANDOFF)/*)) $(1)/
 
 handoff-check-bad:
@@ -183,3 +186,6 @@ clean:
 # Checks of the RTL, netlists and layout
 include checks.mk
 include eco.mk
+include release_1_2.mk
+include releases.mk
+include reports.mk

@@ -132,7 +132,7 @@ check-slvt:
 
 check-bank-groups:
 	@mkdir -p build/checks
-	DEF=$(CHECK_DEF) $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) OUTPUT=build/checks/bank_groups.rst \
+	DEF=$(CHECK_DEF) $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) OUTPUT=build/checks/bank_groups$(CHECK_TAG).rst \
 	  $(check_layout) scripts/bank_groups.tcl
 
 # Clock tree at the slow and the fast corner, each in a session of its own
@@ -142,7 +142,8 @@ CLOCK_SPEF ?= $(RESULTS)/6_final.spef
 check-clocks:
 	@mkdir -p build/checks
 	for corner in SS FF; do \
-	  DEF=$(CLOCK_DEF) SPEF=$(subst CORNER,$$corner,$(CLOCK_SPEF)) CORNER=$$corner OUTPUT=build/checks/clocks_$$corner.txt \
+	  DEF=$(CLOCK_DEF) SPEF=$(subst CORNER,$$corner,$(CLOCK_SPEF)) CORNER=$$corner \
+	    OUTPUT=build/checks/clocks$(CHECK_TAG)_$$corner.txt \
 	    $(check_layout) scripts/clock_report.tcl || exit 1; \
 	done
 
@@ -150,9 +151,11 @@ check-faults:
 	@for fault in $(FAULTS); do FLOW_HOME=$(FLOW_HOME) python3 tests/faults/$$fault.py || exit 1; done
 
 # Continuous integration
-# The function checks run first, then the layout. The layout goes through detailed routing,
-# and sign-off then holds the routed block to its constraints, macros, grid, wiring and slack;
-# a miss fails unless signoff/pending lists it.
+# The function checks run first, then the layout of release 1.2, the block's current
+# implementation. It goes through detailed routing, and sign-off then holds the routed block to its
+# constraints, macros, grid, wiring and slack; a miss fails unless signoff/pending lists it. The
+# builds of 1.0 and 1.1 run in make signoff alone, and CI proves instead that their inputs are
+# those of release 1.1.
 SIGNOFF     ?= signoff
 CONFIG       = signoff/cedar_emt.toml
 SIGNOFF_OUT  = build/signoff
@@ -177,19 +180,24 @@ ci-function:
 	$(MAKE) eco-xcheck
 
 ci-layout:
-	$(MAKE) final
-	$(MAKE) equivalence
-	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/ci-early
-	$(MAKE) check-floorplan check-bank-groups
-	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF)
-	$(MAKE) check-clocks
-	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF) SCAN_ORDER=$(ROUTED_ORDER)
-	$(SIGNOFF) run $(CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci-layout
-	$(MAKE) eco-layout
-	$(MAKE) eco-equivalence eco-equivalence-layout
+	$(MAKE) final-1.2
+	$(MAKE) eco-equivalence
+	$(SIGNOFF) run $(CONFIG_1_2) --early $(RESULTS_1_2)/3_place.odb.def --out $(SIGNOFF_OUT)/ci-early
+	$(MAKE) check-floorplan CHECK_DEF=$(RESULTS_1_2)/3_place.odb.def CHECK_START=$(RESULTS_1_2)/2_floorplan.odb.def \
+	  CHECK_ORDER=$(RESULTS_1_2)/scan_chains.txt
+	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF_1_2) CHECK_START=$(RESULTS_1_2)/2_floorplan.odb.def \
+	  CHECK_ORDER=$(ORDER_1_2) CHAIN_SPREAD=1
+	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF_1_2) CHECK_TAG=_1_2
+	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF_1_2)
+	$(MAKE) check-clocks CLOCK_DEF=$(ROUTED_DEF_1_2) CLOCK_SPEF=$(RESULTS_1_2)/6_final.spef CHECK_TAG=_1_2
+	$(MAKE) check-pair-skew check-pair-skew-bad
+	$(MAKE) scan-shift SCAN_DEF=$(ROUTED_DEF_1_2) SCAN_ORDER=$(ORDER_1_2) SCAN_BUILD=$(SCAN_BUILD_1_2)
+	$(MAKE) equivalence-layout-1.2
+	$(SIGNOFF) run $(CONFIG_1_2) --only constrained,sdc,exceptions,macros,grid,routing,slack \
+	  --out $(SIGNOFF_OUT)/ci-layout
 
-# Sign-off from a clean checkout: every check of 1.0, then of the release 1.1 ECO, each followed
-# by the project's own checks and the hand-off views
+# Sign-off from a clean checkout: every check of 1.0, of the release 1.1 ECO and of release 1.2,
+# each followed by the project's own checks and its hand-off views
 signoff:
 	$(MAKE) final
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/cedar_emt
@@ -200,4 +208,6 @@ signoff:
 	$(MAKE) scan-shift equivalence-layout SCAN_DEF=$(ROUTED_DEF) SCAN_ORDER=$(ROUTED_ORDER)
 	$(MAKE) handoff-1.0
 	$(MAKE) eco-signoff
+	$(MAKE) handoff-1.1
+	$(MAKE) signoff-1.2
 	$(MAKE) handoff handoff-check

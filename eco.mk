@@ -106,8 +106,10 @@ eco-equivalence-layout: $(ECO_REFERENCE)/reference.v
 eco-checks:
 	$(MAKE) check-floorplan CHECK_DEF=$(ECO_DEF) CHECK_ORDER=$(ECO_ORDER) CHAIN_SPREAD=12
 	$(MAKE) check-slvt CHECK_SLVT=$(ECO_DEF)
-	$(MAKE) check-bank-groups CHECK_DEF=$(ECO_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/cedar_emt_eco/parasitics/SS.spef
-	$(MAKE) check-clocks CLOCK_DEF=$(ECO_DEF) CLOCK_SPEF=$(SIGNOFF_OUT)/cedar_emt_eco/parasitics/CORNER.spef
+	$(MAKE) check-bank-groups CHECK_DEF=$(ECO_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/cedar_emt_eco/parasitics/SS.spef \
+	  CHECK_TAG=_eco
+	$(MAKE) check-clocks CLOCK_DEF=$(ECO_DEF) CLOCK_SPEF=$(SIGNOFF_OUT)/cedar_emt_eco/parasitics/CORNER.spef \
+	  CHECK_TAG=_eco
 	$(MAKE) scan-shift SCAN_DEF=$(ECO_DEF) SCAN_ORDER=$(ECO_ORDER) SCAN_BUILD=$(ECO_SCAN_BUILD)
 	$(MAKE) eco-equivalence-layout
 

@@ -1,0 +1,19 @@
+# After global routing of release 1.2
+set here [file dirname [info script]]
+global_route -start_incremental
+source [file join $here hold_chains.tcl]
+source [file join $here clock_latency.tcl]
+detailed_placement
+global_route -end_incremental
+
+# Cells off the critical paths sized down for area and power, since the routed block keeps over
+# 50 ps of setup at SS, and then the ends that this and the single delay cells left short of the
+# hold margin. The flow's own power recovery can't run here, because it reports power with
+# several corners loaded.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -recover_power 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+source [file join $here .. global_route_final.tcl]

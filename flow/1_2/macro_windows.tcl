@@ -1,0 +1,128 @@
+# Macro clock leads against their windows
+
+# A pair's lead, its mouth registers' mean clock arrival less its macros', must cover the macro
+# inputs' hold at every corner, and must leave the read data, which the macros launch that much
+# earlier, its hold at the capture registers. Both slacks move one for one with the lead, so
+# each gives one end of the window. The hook stops when a lead can't be brought inside.
+proc worst_hold {args} {
+  with_output_to_variable text {report_checks -path_delay min -format end -group_path_count 1 {*}$args}
+  if {![regexp -line {\s([-0-9.]+)\s+\((?:MET|VIOLATED)\)$} $text -> slack]} {
+    error "no hold check found in: $text"
+  }
+  return $slack
+}
+
+# Lead and window of a pair in one scene
+proc pair_window {row pair scene} {
+  upvar 1 leaves leaves macros macros
+  lassign [dict get $leaves $row,$pair] name clock_pins
+  set west [dict get $macros $row,$pair,west]
+  set east [dict get $macros $row,$pair,east]
+  set inputs {}
+  set outputs {}
+  foreach inst [list $west $east] {
+    foreach pattern {addr_in* wd_in* ce_in we_in} {
+      lappend inputs {*}[get_pins [$inst getName]/$pattern]
+    }
+    lappend outputs {*}[get_pins [$inst getName]/rd_out*]
+  }
+  set lead [expr {[mean_clock_arrival_at $clock_pins $scene] - [clock_arrival [get_pins [$west getName]/clk] $scene]}]
+  list $lead [expr {$lead - [worst_hold -scene $scene -to $inputs]}] [expr {$lead + [worst_hold -scene $scene -through $outputs]}]
+}
+
+# Least distance of the lead inside its window over both corners, negative when outside
+proc window_margin {row pair} {
+  upvar 1 leaves leaves macros macros
+  set margin ""
+  foreach scene {slow fast} {
+    lassign [pair_window $row $pair $scene] lead lowest highest
+    set inside [expr {min($lead - $lowest, $highest - $lead)}]
+    if {$margin eq "" || $inside < $margin} {
+      set margin $inside
+    }
+  }
+  return $margin
+}
+
+# A pair closer than window_margin to either end of its window tries each size of its three branch
+# cells, and then each net further up the tree, up to the clock pin's own, and keeps the first that
+# brings it that far inside. The margin keeps the macro inputs clear of the hold repair's own
+# margin once the tree is routed.
+set window_margin $::env(CLOCK_WINDOW_MARGIN)
+set block [ord::get_db_block]
+set branch_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Moving one branch loads the nets that others tap, so the pairs are visited again until none moves.
+# A pair that can't be brought that far in stays where it was left, and only a lead outside its
+# window stops the hook.
+for {set pass 0} {$pass < 4} {incr pass} {
+  set moved 0
+  dict for {key leaf} $leaves {
+    lassign [split $key ,] row pair
+    lassign $leaf name
+    if {[window_margin $row $pair] >= $window_margin} {
+      continue
+    }
+    incr moved
+    set cells [lmap suffix {"" _repeater _branch} {$block findInst $name$suffix}]
+    foreach cell $cells {
+      $cell setDoNotTouch 0
+    }
+    set input [[lindex $cells 2] findITerm A]
+    set placed 0
+    while {!$placed} {
+      foreach size $branch_sizes {
+        foreach cell $cells {
+          $cell swapMaster [[ord::get_db] findMaster $size]
+        }
+        estimate_parasitics -placement
+        if {[window_margin $row $pair] >= $window_margin} {
+          set placed 1
+          puts "Macro clocks: $row pair $pair brought into its window with $size on [[$input getNet] getName]"
+          break
+        }
+      }
+      if {$placed} {
+        break
+      }
+      if {[set tap [[$input getNet] getFirstOutput]] eq "NULL"} {
+        break
+      }
+      set above [[$tap getInst] findITerm A]
+      if {$above eq "NULL" || [$above getNet] eq "NULL"} {
+        break
+      }
+      $input disconnect
+      $input connect [$above getNet]
+      foreach cell $cells {
+        $cell swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+      }
+    }
+    foreach cell $cells {
+      $cell setDoNotTouch 1
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
+estimate_parasitics -placement
+
+set report [open $::env(REPORTS_DIR)/macro_windows.txt w]
+puts $report [format "%-6s %4s  %-5s %8s %8s %8s" row pair corner lead lowest highest]
+set outside {}
+dict for {key leaf} $leaves {
+  lassign [split $key ,] row pair
+  foreach scene {slow fast} {
+    lassign [pair_window $row $pair $scene] lead lowest highest
+    set corner [dict get {slow SS fast FF} $scene]
+    puts $report [format "%-6s %4d  %-5s %8.1f %8.1f %8.1f" $row $pair $corner $lead $lowest $highest]
+    if {$lead < $lowest || $lead > $highest} {
+      lappend outside "$row pair $pair at $corner: lead [format %.1f $lead] ps outside [format %.1f $lowest] to [format %.1f $highest] ps"
+    }
+  }
+}
+close $report
+if {[llength $outside]} {
+  error "macro clock leads outside their windows: [join $outside {; }]"
+}
+puts "Macro clocks: every lead within its window at SS and FF"
