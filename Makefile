@@ -107,6 +107,7 @@ picture: images
 HANDOFF_RESULTS ?= $(RESULTS_1_2)
 HANDOFF         ?= build/handoff
 HANDOFF_START   ?= build/handoff-1.0
+HANDOFF_ORDER   ?= $(HANDOFF_RESULTS)/scan_chains_cts.txt
 HANDOFF_CORNERS  = SS TT FF
 HANDOFF_BAD      = build/handoff-test
 handoff_session  = RESULTS_DIR=$(HANDOFF_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) $(layout_script)
@@ -122,6 +123,7 @@ handoff:
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/cedar_emt.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/cedar_emt.v
 	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/cedar_emt.spef
+	cp $(HANDOFF_ORDER) $(HANDOFF)/scan_chains.txt
 	cp constraints/func.sdc $(HANDOFF)/cedar_emt.sdc
 	VIEW_FILE=$(HANDOFF)/cedar_emt.lef $(handoff_session) flow/handoff_abstract.tcl \
 	  > $(HANDOFF)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
@@ -146,7 +148,7 @@ handoff-1.0:
 	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS) HANDOFF=$(HANDOFF_START) HANDOFF_START=
 
 handoff-1.1:
-	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=build/handoff-1.1
+	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=build/handoff-1.1 HANDOFF_ORDER=$(ECO_ORDER)
 
 # Four damaged copies of the views must fail the check: one with a pin taken out of the abstract,
 # one whose fast view is the slow one, which is what a session with both corners loaded can write,
