@@ -56,10 +56,15 @@ PAIR_SKEW_LOG   = build/checks/pair_skew_1_0.log
 
 .PHONY: check-pair-skew check-pair-skew-bad
 
+# A miss passes only while the pending list carries it, as in the flow's own clock-tree stage, and a
+# check that can't run (exit 2) always fails.
 check-pair-skew:
 	@mkdir -p build/checks
 	ODB=$(RESULTS_1_2)/4_1_cts_tree.odb BOUND=$(PAIR_SKEW_BOUND) OUTPUT=build/checks/pair_skew_1_2.txt \
-	  FLOW_HOME=$(FLOW_HOME) $(layout_script) scripts/pair_skew.tcl
+	  FLOW_HOME=$(FLOW_HOME) $(layout_script) scripts/pair_skew.tcl > build/checks/pair_skew_1_2.log 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL\|^ERROR' build/checks/pair_skew_1_2.log; \
+	  test $$status -eq 0 || { test $$status -eq 1 && grep -q '^cedar_emt_1_2_pair_skew ' signoff/pending \
+	    && echo "check-pair-skew: over the bound, as signoff/pending states"; }
 
 check-pair-skew-bad:
 	@mkdir -p build/checks
