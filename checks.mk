@@ -155,7 +155,8 @@ check-faults:
 # implementation. It goes through detailed routing, and sign-off then holds the routed block to its
 # constraints, macros, grid, wiring and slack; a miss fails unless signoff/pending lists it. The
 # builds of 1.0 and 1.1 run in make signoff alone, and CI proves instead that their inputs are
-# those of release 1.1.
+# those of release 1.1. The pair-skew check's failing case runs on the 1.0 tree, so it is part of
+# make signoff too.
 SIGNOFF     ?= signoff
 CONFIG       = signoff/cedar_emt.toml
 SIGNOFF_OUT  = build/signoff
@@ -190,7 +191,7 @@ ci-layout:
 	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF_1_2) CHECK_TAG=_1_2
 	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF_1_2)
 	$(MAKE) check-clocks CLOCK_DEF=$(ROUTED_DEF_1_2) CLOCK_SPEF=$(RESULTS_1_2)/6_final.spef CHECK_TAG=_1_2
-	$(MAKE) check-pair-skew check-pair-skew-bad
+	$(MAKE) check-pair-skew
 	$(MAKE) scan-shift SCAN_DEF=$(ROUTED_DEF_1_2) SCAN_ORDER=$(ORDER_1_2) SCAN_BUILD=$(SCAN_BUILD_1_2)
 	$(MAKE) equivalence-layout-1.2
 	$(SIGNOFF) run $(CONFIG_1_2) --only constrained,sdc,exceptions,macros,grid,routing,slack \
