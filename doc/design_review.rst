@@ -188,3 +188,115 @@ the plan as the fix column says.
        (margin 0), the 1.1 draw of ``make signoff`` 14 of 20 by the design's own bench (margin 0)
        and 18 of 20 with the clock-gate check, and the 1.1 release run 17 of 20 (margin 3,
        ``runs/11_release_1_1.rst``).
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (the 1.1 function laid out anew on the 1.0 outline, pins, macro placement
+and grid, with a clock tree, scan order and hold repair of its own) was reviewed before work
+against the 1.0 and 1.1 records and the routed 1.0 block. The findings H1 to H8 held for the plan as
+first written, and the plan was changed as the fix column says. G1 is a finding on the records of
+release 1.1. Outcomes on the 1.2 block are given in its run record, ``runs/12_release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - H1
+     - The plan padded the request inputs by clocking the request registers 20 ps ahead of the
+       tree. ``rst_n`` into the request valid register then misses setup at SS by 9 ps, and each
+       zero-logic transfer out of the request registers loses the same 20 ps of hold.
+     - high
+     - The request registers stay on the common tree, and their inputs take delay cells in the
+       hold repair like any other end.
+     - Hold-cell report by group (``make report-hold-groups``), inputs group, and sign-off setup at
+       SS and hold at FF. 1.0 has 312 cells in the inputs group. The 1.2 figures are in
+       ``runs/12_release_1_2.rst``.
+   * - H2
+     - The plan left the latency of the new tree free. 14 of the 18 macro branches tap the root
+       net and keep their arrival, so each pair's lead moves with the register tree. The top,
+       which balances its tree to the block's mean register arrival, is off by the same amount.
+     - high
+     - The mean register arrival stays within 5 ps of 1.1's at SS, TT and FF, padded at the root
+       on the global routes. Each pair's lead must lie inside a window measured at SS and FF from the hold
+       slacks at its macro inputs and capture registers, and the clock-tree hook stops outside it.
+     - Sign-off goals on the mean clock arrival at each corner (312.6, 230.5 and 185.9 ps, plus or
+       minus 5), and ``macro_windows.txt`` of the clock-tree stage. Outcome in
+       ``runs/12_release_1_2.rst``.
+   * - H3
+     - The plan's hold repair counted on the delay cells, but the don't-use list of the 1.0
+       settings, which 1.2 builds on, bars them by its ``*xp*`` entry. Hold repair would chain
+       buffers again, and changing the list in place would change the 1.0 build.
+     - high
+     - The 1.2 settings free HB1xp67 to HB4xp67 for the repair on the global routes, the only
+       hold repair of 1.2, and a scripted step then cuts each chain of delay cells to one cell
+       that covers its delay. The 1.0 settings are unchanged.
+     - Hold-cell report by group, chained count, and ``make check-release-inputs`` on the 1.0
+       and 1.1 build inputs. Chained cells fell from 1,693 in 1.0 to 396, where 190 chains need
+       more than one cell gives, and the check passes on this tree (``runs/12_release_1_2.rst``).
+   * - H4
+     - A trunk with short ribs and gated branches on ICGx1, as in 1.0, leaves skew on each
+       stage-to-stage transfer. With OCV below the point where its clocks part, that skew is
+       above the 14 ps of room that a zero-logic transfer has at FF, so hold repair pads it again.
+     - high
+     - Clock groups with gate copies under leaf drivers, so that a near transfer has the tree in
+       common down to its leaf driver, and a scripted bound of 8 ps on each zero-logic transfer
+       before hold repair.
+     - Pair-skew report (``scripts/pair_skew.tcl``) at the clock-tree stage, seen to fail on the
+       1.0 tree (``make check-pair-skew-bad``). On the 1.2 tree the median is 4.9 ps against 1.0's
+       10.5, but 1,414 of 6,066 transfers are still over the bound, mostly between registers that
+       were not grouped, and the sign-off pending list carries the miss
+       (``runs/12_release_1_2.rst``).
+   * - H5
+     - The plan listed a scan reorder by clock leaf as new work, but 1.0 already walks each chain
+       leaf by leaf after the tree. What 1.2 changes for scan is the order and lengths of the
+       chains that the top loads.
+     - medium
+     - The chains are drawn again after the tree by clock branch (``flow/1_2/scan_branches.tcl``),
+       taking whole leaves, balanced within one flop, and the new order is handed off as a stated
+       change.
+     - Scan shift through all 16 chains of the 1.2 netlist, and the floorplan check with a spread
+       of one. Outcome in ``runs/12_release_1_2.rst``.
+   * - H6
+     - The plan gave no power figure for 1.2, although the tree gains leaf drivers and gate copies
+       while hold cells go.
+     - medium
+     - Power by group (clock tree, flops, logic, hold cells, macros) at TT on the workload
+       activity of a sign-off run, before and after, with the change explained in the run record.
+     - ``make report-power-groups`` (``scripts/power_groups.tcl``) on the routed 1.1 and 1.2
+       blocks. Outcome in ``runs/12_release_1_2.rst``.
+   * - H7
+     - A new tree can move the latency within the band of H2, and a new stitch gives new chains.
+       The top balances its tree to the latency and loads the chains in their stated order, and
+       the plan handed neither on.
+     - medium
+     - Latency within the band of H2. The integration notes state the latency at each corner and
+       the new chain order and lengths.
+     - Hand-off check and clock report (``make check-clocks``) on the 1.2 block. Outcome in
+       ``runs/12_release_1_2.rst``.
+   * - H8
+     - The plan had CI build 1.2 and rebuild 1.0 and 1.1 to show them unchanged. CI already took
+       32 minutes on a clean clone for 1.1.
+     - medium
+     - CI runs the 1.2 flow through detailed routing and a check of a few seconds that the 1.0 and
+       1.1 build inputs are unchanged since release 1.1 (``scripts/release_inputs.py``). 1.0 and
+       1.1 are rebuilt only in ``make signoff``.
+     - ``make check-release-inputs``, seen to fail on a changed input by
+       ``make check-release-inputs-bad``. It passes on this tree. The CI time with 1.2 is in
+       ``runs/12_release_1_2.rst``.
+   * - G1
+     - The 1.1 run record (``runs/10_eco_status.rst``) gives the port skew at SS as 37.7 ps, above
+       sign-off's functional bound of 37.035 ps, although 1.1 passed. The 37.7 ps is sign-off's
+       headline port skew, the largest over both modes, here scan shift, in which every flop is a
+       port register through ``scan_en`` and the bound is 500 ps.
+     - low
+     - Records state the functional and the shift figures apart. Sign-off's functional figures at
+       SS are 34.52 ps for 1.0 and 34.446 ps for 1.1, against 37.035 ps (5% of the period).
+     - Sign-off's clock items ``port_skew/func/SS/clk`` and ``port_skew/shift/SS/clk``. For 1.1
+       they give 34.446 ps (at most 37.035) and 37.67 ps (at most 500). The 1.2 run record gives
+       both.

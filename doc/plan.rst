@@ -383,3 +383,310 @@ DEF. No 1.0 cell may move or be removed, and the ports, pins, pin order, outline
 unit's own nets and a few hold buffers add up to about 50 more, so the ECO may add at most 260
 cells. It touches about 250 nets in the splice and up to 180 in the repair, so at most 450 nets may
 be routed again.
+
+Release 1.2: the 1.1 function laid out anew
+-------------------------------------------
+
+Release 1.2 lays out the function of release 1.1, the 1.0 RTL with the 1.1 patch and no RTL
+change, in full from synthesis to GDS. The outline (426.978 x 207.63 um), the pins and their order,
+the macro placement and the power grid are those of 1.0, so the top sees the same abstract. The
+clock tree, the scan order and the hold repair are new, and they are designed around the register
+transfers of the pipeline. 1.2 is a flow variant on top of the 1.0 settings (``flow/config_1_2.mk``
+and ``flow/1_2/``), and 1.0 and 1.1 stay buildable and signed off, unchanged.
+
+The reason is the hold repair of 1.0. The routed 1.0 block carries 5,365 hold cells, and 1.1 adds
+five on scan inputs (5,370). Most of them pad transfers with no logic at all, because the 1.0 tree
+lets the clocks of two neighbouring registers part far above them.
+
+Hold cells of 1.0
+~~~~~~~~~~~~~~~~~
+
+``scripts/hold_groups.tcl`` (``make report-hold-groups``) follows each hold cell of a routed
+database to the ends that it pads and to the starts before its chain, and puts it in a group. A cell
+that drives another hold cell is chained, and a cell that fits several groups is counted once. On
+the routed 1.0 database it gives these groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Group
+     - Cells
+     - Cause
+   * - inputs
+     - 312
+     - The request ports (``req_*``) have a minimum input delay of 0 from the mean clock arrival,
+       while the request registers are clocked later than the mean.
+   * - transfers
+     - 2,194
+     - Zero-logic transfers whose registers' clocks part high in the tree. The 159 clock gates of
+       1.0 sit 60 to 190 ps into the tree at FF, where the mean register arrival is 186 ps, each
+       over a buffer tree of its own. Below the point where the clocks of a transfer between two
+       gates part, each path is therefore up to 150 ps long.
+   * - capture behind macros
+     - 0
+     - Read data from the macros into the capture registers.
+   * - SI
+     - 303
+     - Scan hops between clock leaves.
+   * - macro inputs
+     - 863
+     - Macro inputs of pairs whose lead does not cover the macros' hold.
+   * - chained
+     - 1,693
+     - The second and later cells of a chain, where one buffer was too short because the delay
+       cells are barred.
+   * - total
+     - 5,365
+     -
+
+Two clocks that part 150 ps above their registers take 0.05 x 150 + 0.05 x 150 = 15 ps of OCV
+below that point alone, with no nominal skew at all. That is more than a zero-logic transfer
+has to give, as the next section shows.
+
+Hold of a zero-logic transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a zero-logic transfer the launch register's QN reaches the capture register's D through buffers
+and inverters only. We call skew the late clock arrival at the capture register less the early
+arrival at the launch register, less the pessimism of the part of the tree that they have in
+common. The 5% early and late OCV then counts only below the point where their clocks part. At FF
+the transfer holds while::
+
+   skew <= 0.95 x clock to QN - hold time - 8 ps - 5 ps
+
+The 8 ps are the hold uncertainty and the 5 ps the margin of the flow's hold repair. The cell
+figures are read from the kit's FF Liberty of the scan flop SDFHx1 in LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Figure at FF
+   * - clock to QN, clock slew 10 to 40 ps, load 0.72 to 1.44 fF
+     - 28 to 37 ps, and 33.5 ps at 20 ps and 1.44 fF (34.3 rising, 32.6 falling)
+   * - the same with the early derate, 0.95 x 33.5
+     - 31.8 ps
+   * - hold time of D or SI, slews 10 to 20 ps
+     - 3 to 7 ps for a falling input, about 5 ps at 20 ps (negative for a rising input)
+   * - hold uncertainty
+     - 8 ps
+   * - margin of the hold repair
+     - 5 ps
+   * - room for skew, 31.8 - 5 - 8 - 5
+     - about 14 ps
+   * - bound at the clock-tree stage
+     - 8 ps
+
+The buffer or inverter on the path is not counted, and its few picoseconds are margin. The
+clock-tree stage holds every zero-logic transfer to 8 ps on placement parasitics. That keeps about
+6 ps of the 14 for the difference between the placement estimate and the routed extraction of the
+clock wires below that point.
+
+An RVT launch flop would widen the room, as its clock to QN at FF is 41.7 ps in the same
+conditions, 8 ps more than LVT. At SS, however, it is 85 ps against 63 ps, on every path that the
+flop launches. RVT launch flops are not used, and the flops stay LVT as in 1.0.
+
+Delay cells
+~~~~~~~~~~~
+
+The don't-use list of the 1.0 settings, like the platform's, has an entry ``*xp*`` that bars the
+delay cells HB1xp67 to HB4xp67 along with the other cells of fractional drive. Hold repair in 1.0
+can therefore only buffer, and a need of 30 ps takes a chain of two or three buffers, which is where
+the 1,693 chained cells come from. One HB4xp67 gives about three times the delay of a BUFx2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Delay at FF (ps)
+   * - BUFx2
+     - 0.073
+     - 12 to 17
+   * - HB1xp67
+     - 0.058
+     - 15 to 22
+   * - HB2xp67
+     - 0.073
+     - 21 to 31
+   * - HB3xp67
+     - 0.087
+     - 28 to 40
+   * - HB4xp67
+     - 0.102
+     - 35 to 49
+
+Delays are those of the kit's LVT FF Liberty at input slews of 10 to 20 ps and loads of 1.44 to
+2.88 fF (two to four D pins), rising and falling. The 1.2 settings free the four delay cells for
+the repair on the global routes alone (``HOLD_CELLS`` in ``flow/1_2/route.mk``), and the 1.0
+settings stay as they are. That repair mends setup in the same call, but its setup steps take no
+delay cell: every delay cell of the routed block is a hold cell.
+
+Clock groups
+~~~~~~~~~~~~
+
+Before the tree builder runs, ``flow/1_2/clock_groups.tcl`` builds the lowest two levels of the
+tree itself. Registers joined by a zero-logic transfer (through buffers and inverters only) and
+placed within 60 um of each other form a transfer group, as long as the group spans no more than
+20 um along the spine. The transfer groups are packed along the spine by their mean x into leaf
+groups of at most 64 registers and 24 um. Each leaf group gets one leaf driver, which clocks one
+copy of each clock gate that has registers in the group, at most 8 registers a copy, and for the
+ungated registers a buffer sized like a copy, so that they are clocked with the gated ones. The two registers of a grouped transfer then share the whole
+tree down to the leaf driver, and their clocks part only in the gate copies and the wires below it.
+
+A copy's cell is sized by its registers, ICGx1 for one or two, ICGx2 up to five and ICGx3 up to
+eight, so that a copy with one register and one with eight clock them within a few picoseconds of
+each other (the delay of an ICG at FF grows by about 1 ps a register). Registers in no transfer
+group take gate copies of their own, in runs of at most 16 registers and 15 um along x (ICGx4 and
+ICGx5 above eight), and the runs are packed along x into leaf groups of 16 copies. A copy is a clock
+gate with the same enable and test enable as the gate that it copies, so function and scan are
+unchanged, and sign-off's equivalence check proves it.
+
+The tree builder then makes the trunk from a BUFx24 root down to the leaf driver inputs, and leaves
+the nets below them as they are. Leaf drivers are sized by the pins that they drive (BUFx4 up to 8,
+BUFx8 up to 16, BUFx12f above) and sit at the middle of their registers, stepped through four rows
+6 um apart. Runs with BUFx12f everywhere and all of them in the spine's middle rows took the rails
+3.7% down at sign-off. After the tree, the leaf drivers and gate copies are kept from
+resizing, since the repairs otherwise sized them down for area and took the clock 45 ps later.
+
+Pair skew
+~~~~~~~~~
+
+``scripts/pair_skew.tcl`` takes every zero-logic transfer with one buffer or inverter between the
+launch QN and the capture D, and measures its skew at FF on placement parasitics as defined above.
+The report gives the median, the 90th percentile and the worst skew, how many transfers lie under
+each step up to 48 ps, and the worst transfers with the clock driver where they part. The
+clock-tree stage runs it on the built tree before any hold repair, and stops when a transfer is
+over the 8 ps bound, unless the sign-off pending list names the miss. On the 1.0 tree the report
+fails (``make check-pair-skew-bad``).
+
+Latency
+~~~~~~~
+
+The top balances its tree to the block's mean register clock arrival (Cedar-EMT integration notes,
+Clock), so the latency of 1.2 is held to that of 1.1.
+
+The placement estimate of this tree read its clock 30 to 60 ps early against the routed extraction,
+while the estimate on the global routes came within 2 ps of it. The root is therefore padded after
+global routing, by ``flow/1_2/clock_latency.tcl``. It tries one or two cells of six BUF sizes,
+HB1xp67 and HB2xp67 between the clock pin and every load of the clock pin, and keeps the chain
+whose larger miss of 1.1's mean register arrival at SS and at FF is smallest, or none. The pad delays the registers and
+every macro branch alike, and the port budgets count from the mean register arrival, so it moves
+no slack and no lead. A pad can only make the tree later, so a tree that comes out later than 1.1's
+stays so. Sign-off holds the mean register arrival within 5 ps of 1.1's at each corner as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - 1.1 mean register arrival (ps)
+     - 1.2 goal (ps)
+   * - SS
+     - 312.6
+     - 307.6 to 317.6
+   * - TT
+     - 230.5
+     - 225.5 to 235.5
+   * - FF
+     - 185.9
+     - 180.9 to 190.9
+
+Macro clock windows
+~~~~~~~~~~~~~~~~~~~
+
+The macro clock hook of 1.0 (Clocking) gives each pair its branch and sets its lead, the mean clock
+arrival of its mouth registers less that of its macros. After it, ``flow/1_2/macro_windows.tcl``
+measures each lead at SS and FF against a window. A larger lead gives the macro inputs more hold
+slack and leaves the read data, which the macros launch that much earlier, less hold slack at the
+capture registers, both one for one. The window's lower end is therefore the lead less the worst
+hold slack at the pair's macro inputs, and its upper end is the lead plus the worst hold slack of
+the read data at the capture registers.
+
+A pair less than 10 ps inside its window at either corner tries the four sizes of its three branch
+cells (BUFx8 to BUFx24), and then each net further up the tree, up to the clock pin's own net, and
+keeps the first that brings it 10 ps inside. The margin keeps the macro inputs clear of the hold
+repair's own 5 ps margin once the tree is routed. Moving one branch loads the nets that others tap, so the pairs are visited
+again until none moves. The hook stops with an error when a lead stays outside its window, and
+``macro_windows.txt`` in the reports of the clock-tree stage gives the lead and window of each pair
+at each corner.
+
+Hold repair
+~~~~~~~~~~~
+
+The clock-tree stage repairs setup only. Hold is repaired once, on the global routes, whose clock
+wires come nearer to the routed block than the placement estimate: a run that repaired hold at both
+stages took 1,014 cells at the first and another 1,703 at the second, mostly at other ends. The
+stage's don't-use list is given as names with HB1xp67 to HB4xp67 taken out, so that its repair
+finds them, with the 5 ps margin of 1.0. The repair on the routed block keeps the 1.0 settings, with
+the delay cells barred. Clocking the request registers early was rejected (Cedar-EMT design review,
+Release 1.2, H1), and the request inputs are padded like any other end.
+
+The repair does not always take one cell sized to the need, and often strings two or three HB1xp67.
+After it, ``flow/1_2/hold_chains.tcl`` cuts each chain whose cells drive only the next one back to
+its first cell, with the smallest delay cell whose delay at FF covers the chain's by 1 ps, and
+leaves a chain that no single cell covers as it is. Cells off the critical paths are then sized
+down for area (``repair_timing -recover_power``), and a last hold repair mends the ends that these
+left short of the margin (``runs/12_release_1_2.rst``).
+
+Scan and routing
+~~~~~~~~~~~~~~~~
+
+The chains are stitched by location after placement, as in 1.0, and drawn again after the tree by
+``flow/1_2/scan_branches.tcl``. It takes the flops leaf by leaf from west to east and cuts them into
+16 chains of balanced length, so that a chain takes whole leaves and splits one only where its
+length ends, and each chain keeps the last flop of its stitch, whose output reaches scan_out through
+cells that may be shared with functional loads. Within a chain the leaves, and within a leaf the
+gate copies, are walked from the latest clock at FF to the earliest, so that a hop between them is
+captured no later than it is launched. The 32 counter flops of 1.1 are stitched with the others,
+the chains stay balanced within one flop, and the floorplan check holds a spread of one for 1.2.
+The chain order and lengths differ from 1.1's, and the integration notes state them.
+
+Global routing keeps the layer rules of 1.0, with signals on M2 to M7 and clocks on M4 to M7.
+
+Targets and checks
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Held by
+   * - ports, pins, pin order, outline
+     - those of the routed 1.0 block
+     - sign-off's frozen check
+   * - placed cells, cell area
+     - below 1.1's 61,607 cells and 11,248 um2
+     - sign-off goals
+   * - mean register clock arrival, SS, TT and FF
+     - within 5 ps of 1.1's
+     - sign-off goals
+   * - skew of a zero-logic transfer at FF, before hold repair
+     - at most 8 ps
+     - pair-skew report at the clock-tree stage
+   * - hold cells
+     - at most 2,700, half of 1.0's
+     - hold-cell report by group
+   * - global route before detailed routing
+     - no edge over its adjusted capacity
+     - the global-route stage's own report
+   * - macro clock leads, SS and FF
+     - inside their windows
+     - macro window hook
+   * - scan chains
+     - spread of one flop
+     - floorplan check
+   * - 1.0 and 1.1 build inputs
+     - unchanged since release 1.1
+     - ``make check-release-inputs``
+
+The hold cells of 1.2 by group, its power by group against 1.1's, the overflow of its global route
+and its slacks are given in the run record of 1.2 (``runs/12_release_1_2.rst``). Power is reported
+at TT on the workload activity of a sign-off run by ``scripts/power_groups.tcl``
+(``make report-power-groups``), in clock tree, flops, logic, hold cells and macros.
+
+CI runs the 1.2 flow through detailed routing and ``make check-release-inputs``, which compares the
+build inputs of 1.0 and 1.1 with their record (``scripts/release_inputs.py``) in a few seconds and
+is seen to fail on a changed input (``make check-release-inputs-bad``). 1.0 and 1.1 are rebuilt
+only in ``make signoff``.

@@ -72,9 +72,12 @@ Result
    * - power (estimate)
      - 289.0 mW
      - 289.1 mW
-   * - clock latency, skew, port skew at SS
-     - 312.5, 64.2, 34.5 ps
-     - 312.6, 64.2, 37.7 ps
+   * - clock latency, skew at SS
+     - 312.5, 64.2 ps
+     - 312.6, 64.2 ps
+   * - port skew at SS, functional mode (at most 37.035 ps) and scan shift (at most 500 ps)
+     - 34.5, 37.7 ps
+     - 34.4, 37.7 ps
    * - placed cells, cell area
      - 61,373, 11,218 um2
      - 61,607, 11,248 um2
@@ -132,3 +135,8 @@ Not checked by these runs: the DRC deck on the 722 windows that it did not draw,
 timing and power beyond its typical view. The bounds on cells added and nets rerouted come from
 the unit's size and the second version's repair (Cedar-EMT design plan, ECO targets), and were
 written into the configuration after the failed sign-off run had measured the same 234 and 360.
+
+The port skew row was first written with 37.7 ps for 1.1 against 34.5 ps for 1.0, which compared
+sign-off's headline figure (the larger of both modes, here scan shift, where every flop is a port
+register through ``scan_en``) with 1.0's functional one. Sign-off's items ``port_skew/func/SS/clk``
+and ``port_skew/shift/SS/clk`` give the figures above.

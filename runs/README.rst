@@ -180,3 +180,11 @@ incremental route adds none.
      - none added (incremental)
      - 0
      - 11,248
+   * - ``12_release_1_2``, run 9
+     - GDS
+     - +35.0 (sign-off)
+     - 0
+     - +9.3 FF (sign-off)
+     - 7
+     - 0
+     - 11,419
