@@ -15,7 +15,8 @@ check-release-inputs:
 release_inputs_differ = $(release_inputs) --root $(RELEASE_TREE) > $(1); status=$$?; cat $(1); \
   test $$status -eq 1 || { echo "check-release-inputs-bad: exit $$status, expected 1"; exit 1; }
 
-# A copy of the committed tree must pass with a rule and a flow file of a later release added, fail
+# A copy of the committed tree must pass with a rule and a flow file of a later release added and a
+# line added to the bench's README (a document that no build reads), fail
 # on flow/pdn.tcl alone once a comment is appended to it, and fail on the recipes once the default
 # thread count of the Makefile changes.
 check-release-inputs-bad:
@@ -23,6 +24,7 @@ check-release-inputs-bad:
 	git archive HEAD | tar -x -C $(RELEASE_TREE)
 	printf '\nrelease-trial:\n\t@echo trial\n' >> $(RELEASE_TREE)/Makefile
 	mkdir -p $(RELEASE_TREE)/flow/trial && touch $(RELEASE_TREE)/flow/trial/config.mk
+	echo 'Trial line.' >> $(RELEASE_TREE)/tb/README.rst
 	$(release_inputs) --root $(RELEASE_TREE)
 	echo '# trial' >> $(RELEASE_TREE)/flow/pdn.tcl
 	@$(call release_inputs_differ,$(RELEASE_INPUTS_TEST)/pdn.log)

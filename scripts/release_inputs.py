@@ -50,6 +50,10 @@ TARGETS = ["final", "eco-layout", "eco-synth"]
 
 SKIPPED = {"__pycache__"}
 
+# Documents in these folders: no build reads them, and later releases keep adding to them (the
+# bench's README states each release's mutant figures).
+DOCUMENTS = ".rst"
+
 # Fields after the kind of each record line, and whether more may follow
 FIELDS = {"folder": (1, False), "file": (2, False), "absent": (1, False), "rows": (3, True),
           "recipe": (2, False)}
@@ -79,7 +83,8 @@ def folder_files(root, folder):
     found = []
     for path, folders, names in os.walk(root / folder):
         folders[:] = sorted(name for name in folders if name not in SKIPPED)
-        found += [(Path(path) / name).relative_to(root).as_posix() for name in names]
+        found += [(Path(path) / name).relative_to(root).as_posix() for name in names
+                  if not name.endswith(DOCUMENTS)]
     return sorted(found)
 
 
