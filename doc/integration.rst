@@ -7,33 +7,42 @@ results to the action stage on the east edge, exactly 28 cycles later (Cedar-EMT
 beat). These notes are for the switch top level, which places the block as a hard macro from the
 views below.
 
-These notes describe release 1.1, which adds ECC event counts behind a STATUS beat (opcode 6) as a
-functional ECO on the routed 1.0 block. Every figure here was read from two runs on the ECO block
-of the run record "ECC event counts by ECO" (``runs/10_eco_status.rst``). The first is the whole
-sign-off run on that block, which gave SIGNOFF PASS. The second is ``make handoff`` and ``make
-handoff-check`` on the same block.
+These notes describe release 1.2. It has the function of release 1.1 (ECC event counts behind a
+STATUS beat, opcode 6), laid out anew from synthesis on the outline, pins, macro placement and
+power grid of 1.0, with its own clock tree, scan order and hold repair. Release 1.2 is not signed
+off: sign-off's goals miss the cell area and the clock-arrival band named below, and other
+targets of the release stay open (README, Status). Every figure here was read from two runs on the
+ninth 1.2 block of the run record "Release 1.2: the 1.1 function laid out anew"
+(``runs/12_release_1_2.rst``). The first is the whole sign-off run on that block, which gave
+SIGNOFF FAIL on its goals alone. The second is ``make handoff`` and ``make handoff-check`` on the
+same block.
 
-Changes from 1.0
+Changes from 1.1
 ----------------
 
-For the top, release 1.1 changes the function of opcode 6 and the timing views, and nothing else.
+For the top, release 1.2 changes the timing views, the clock latency, the scan chain order and the
+IR-drop share, and nothing else.
 
-* Opcode 6 is STATUS. Its result carries the counts of results that left with the corrected or
-  the uncorrectable bit set, and clears them (Cedar-EMT interface, ECC event counts). In 1.0 it
-  gave error 1. Latency stays 28 cycles for every kind.
+* The function and the 28-cycle latency are those of 1.1.
 * The outline, the pins and their order, the supply stripes and the abstract are those of 1.0.
   The hand-off check shows that ``cedar_emt.lef`` and ``pin_order.csv`` equal 1.0's line for line.
-* The timing models, netlist, SPEF and GDS are new. The result registers' clock leaves carry the
-  32 counter flops too, which moves the latest ``res_data`` clock-to-output by 4.8 ps at SS. Setup
-  and hold at the inputs are unchanged.
-* Scan chains 13 to 15 are 10, 10 and 12 flops longer (Scan, below).
+* The timing models, netlist, SPEF and GDS are new. The mean register clock arrival is 319.9,
+  240.9 and 197.7 ps at SS, TT and FF, later than 1.1's by 7.3, 10.4 and 11.8 ps (Clock, below).
+  A top balanced to 1.1's arrival must move its tree by that much.
+* Each ``req_data`` and ``req_valid`` input now has one delay cell in front of its register, so
+  the inputs need less hold and a little more setup at the pins (Corners, below).
+* Every scan chain has a new order, taken by clock branch, and new lengths: chains 0 to 8 have
+  1,194 flops and chains 9 to 15 have 1,193. The order is ``scan_chains.txt`` in the views.
+* The block's own IR drop is 2.92% on VDD and 2.63% on VSS, so the top's share at the stripes is
+  smaller than in 1.1 (Supply, below).
 
-The views of 1.0 are still built by ``make final handoff-1.0``, into ``build/handoff-1.0/``.
+The views of 1.0 and 1.1 are still built by ``make final handoff-1.0`` into
+``build/handoff-1.0/`` and by ``make eco-layout handoff-1.1`` into ``build/handoff-1.1/``.
 
 Views
 -----
 
-``make eco-layout handoff`` writes the views of the ECO block into ``build/handoff/``. To hand off a block that was kept
+``make final-1.2 handoff`` writes the views of the 1.2 block into ``build/handoff/``. To hand off a block that was kept
 elsewhere, give its results folder as ``HANDOFF_RESULTS=FOLDER``. The hand-off rules read that
 block and build nothing. ``make handoff-check`` then checks the views against the netlist and the
 routed DEF.
@@ -62,9 +71,11 @@ routed DEF.
      - the same constraints without ``set_driving_cell``, from which the timing models were written
    * - ``pin_order.csv``
      - every signal port with its edge, layer and centre in um, in order along each edge
+   * - ``scan_chains.txt``
+     - each chain's flops in shift order, from ``scan_in`` to ``scan_out``
 
 The kit has one set of extraction rules, so one SPEF serves every corner. Sign-off's own
-extraction of this block gave 311.58 pF of wire capacitance at SS, TT and FF alike.
+extraction of this block gave 309.68 pF of wire capacitance at SS, TT and FF alike.
 
 ``cedar_emt.sdc`` sources the sign-off helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
 so it can only be read where that helper is installed. ``cedar_emt_resolved.sdc`` needs no helper.
@@ -119,10 +130,11 @@ Every stripe runs exactly from the south edge to the north edge (y = 0 to 207.63
 shape of the block, in the layout or in the abstract, lies outside the outline.
 
 Sign-off's static IR check, with each net held ideal over its 20 stripes, gave a worst drop inside
-the block of 17.7 mV on VDD (2.53%) and 16.5 mV on VSS (2.36%) at TT and 0.70 V, for 289.1 mW in the
+the block of 20.4 mV on VDD (2.92%) and 18.4 mV on VSS (2.63%) at TT and 0.70 V, for 292.9 mW in the
 workload test. The block was held to 3% per rail. The drop of the top's own grid up to the stripes
 adds to these figures, so of the 3% that the specification allows per rail, the top's grid may take
-0.47% on VDD (3.3 mV) and 0.64% on VSS (4.5 mV) at the stripes. The macros' power comes only from their view, so sign-off marks power and
+0.08% on VDD (0.6 mV) and 0.37% on VSS (2.6 mV) at the stripes. That is less than 1.1 left
+(0.47% and 0.64%). The macros' power comes only from their view, so sign-off marks power and
 IR drop as estimates.
 
 Clock
@@ -141,17 +153,20 @@ mean arrival at the registers is the time from which the port budgets count.
      - Clock-tree delay in the model, min to max (ps)
      - Mean register arrival, sign-off (ps)
    * - SS
-     - 141.4 to 339.2
-     - 312.6
+     - 161.4 to 322.1
+     - 319.9
    * - TT
-     - 106.3 to 259.2
-     - 230.5
+     - 126.9 to 248.6
+     - 240.9
    * - FF
-     - 85.2 to 217.5
-     - 185.9
+     - 107.2 to 207.6
+     - 197.7
 
-Model figures are the first points of their tables (no slew at ``clk``). The port registers lie
-within 37.7 ps of the mean at SS in sign-off, against 34.5 ps in 1.0.
+Model figures are the rising edge at the first points of their tables (no slew at ``clk``). The
+mean arrival of 1.1 was 312.6, 230.5 and 185.9 ps. The plan holds 1.2 within 5 ps of those, and
+1.2 misses that band at every corner. Sign-off's port skew, the farthest port register from the
+mean, is 26.7 ps in functional mode and 32.6 ps in scan shift at SS, against 34.4 and 37.7 ps in
+1.1.
 
 The top should balance its tree so that the block's registers are clocked together with the
 registers that drive and capture its buses, which means driving ``clk`` early by about the mean
@@ -160,16 +175,15 @@ arrival above.
 Scan
 ~~~~
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 13 and 14 have 1,201
-flops and chain 15 has 1,203, because the 32 counter flops of 1.1 joined them at the east end.
-Chains 0 to 8 have 1,192 flops and chains 9 to 12 have 1,191, as in 1.0, and the order of every
-chain is given with the netlist.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In 1.2 each chain takes its
+flops by clock branch, so every order differs from 1.1's. Chains 0 to 8 have 1,194 flops and
+chains 9 to 15 have 1,193 (in 1.1, 1,191 to 1,203), and ``scan_chains.txt`` gives every order.
 ``scan_en`` is low in functional mode, where sign-off holds it at 0 by case analysis, and high in
 scan shift, where ``clk`` runs at 100 MHz. In scan shift ``scan_en`` is timed like any input, with
 4 ns of input delay, and its paths to the 19,224 SE pins of 1.0 had 4,378 ps of setup slack at SS
-and 69.7 ps of hold slack at FF at that block's sign-off. In 1.1 there are 19,256 SE pins, and the
-whole shift mode had 4,378 ps of setup and 5.7 ps of hold slack. A chain shifts one bit per cycle,
-so a full load takes 1,203 cycles.
+and 69.7 ps of hold slack at FF at that block's sign-off. In 1.2 the whole shift mode has 3,763 ps of
+setup slack at SS and 9.3 ps of hold slack at FF. A chain shifts one bit per cycle, so a full load
+takes 1,194 cycles.
 
 The timing models are of the functional mode alone. ``scan_en`` therefore has no arcs in them,
 while ``scan_in`` has setup and hold checks and ``scan_out`` has clock-to-output arcs at the
@@ -220,7 +234,7 @@ In other words, the top has 300 ps from the clock at its launching register to a
 Hold margin at the top
 ----------------------
 
-The block's worst hold slack at sign-off is 5.7 ps at FF (25.0 ps at SS), because its repairs keep
+The block's worst hold slack at sign-off is 9.3 ps at FF (21.9 ps at SS), because its repairs keep
 5 ps of margin. Timed flat at the top, with the top's own clock tree and OCV on the shared part of
 it, the block's inner hold paths can read a few ps worse than alone, and the margin is kept for
 that. The top should time hold flat once, from the block's netlist and SPEF, rather than trust the
@@ -242,16 +256,16 @@ loaded.
      - ``req_data`` setup, hold (ps)
    * - SS
      - 0.63 V, 100 C
-     - 379.2 to 434.8
-     - -63.7, 204.4
+     - 353.0 to 408.4
+     - -1.9, 175.5
    * - TT
      - 0.70 V, 25 C
-     - 284.0 to 320.8
-     - -64.8, 161.0
+     - 268.2 to 306.9
+     - -31.5, 143.9
    * - FF
      - 0.77 V, 0 C
-     - 229.8 to 256.3
-     - -62.0, 138.3
+     - 220.2 to 249.8
+     - -44.0, 131.7
 
 The clock-to-output columns give the earliest and the latest of the 128 bits, and setup and hold
 the worst bit, all at the first points of the tables (no slew at ``clk`` or at the data pin, and

@@ -217,6 +217,25 @@ Failed runs
      - 2,702
      - 7
      - released; see the open items
+   * - 10
+     - hold end of each macro window kept 20 ps inside (10 ps and the lead drift that run 9
+       measured), the nearest size and net where none reaches it
+     - 3,601
+     - 28
+     - nine macro branches climbed to the ``clk`` port net itself, which the top's driver then
+       carried: mean arrival 375.8 ps at SS, 904 capture cells, setup -1.7 ps at global route
+
+Run 10 aimed at the macro inputs, the one group that grew over 1.0. In run 9 the routed leads
+at FF (``make check-clocks``) came out 5 to 17 ps shorter than the placement estimates that the
+window hook reads, so most inputs that the hook left 10 ps clear ended inside the repair's margin.
+Run 10 asked for 20 ps at the hold end. The macro-input cells fell from 996 to 715, but the
+leads could only grow by tapping higher nets. Nine branches ended on the ``clk`` port net, ahead
+of the root buffer, and that net's load made the whole register tree 56 ps later at SS. With the
+register tree later, the leads at SS grew past what the capture registers allow, and the capture
+group rose from 34 to 904 cells. The hook was put back as in run 9, and run 11, with the settings
+of run 9 at the same thread count, rebuilt the ninth block. A later try would give the macro
+branches a root buffer of their own, so that they load neither the port net nor the register
+root.
 
 The global-route attempts ran the global-route stage alone on the tree of run 3 or run 6. Final
 overflow, after the repairs' incremental routes:

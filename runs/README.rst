@@ -188,3 +188,11 @@ incremental route adds none.
      - 7
      - 0
      - 11,419
+   * - ``12_release_1_2``, run 10 (failed)
+     - GDS
+     - -1.7 (global route)
+     - -1.7
+     - +8.8 (global route)
+     - 28
+     - not read
+     - not read
