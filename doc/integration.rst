@@ -153,16 +153,17 @@ mean arrival at the registers is the time from which the port budgets count.
      - Clock-tree delay in the model, min to max (ps)
      - Mean register arrival, sign-off (ps)
    * - SS
-     - 161.4 to 322.1
+     - 161.4 to 328.7
      - 319.9
    * - TT
-     - 126.9 to 248.6
+     - 126.8 to 258.8
      - 240.9
    * - FF
-     - 107.2 to 207.6
+     - 107.2 to 220.4
      - 197.7
 
-Model figures are the rising edge at the first points of their tables (no slew at ``clk``). The
+Model figures are the first points of their tables (no slew at ``clk``), as ``make
+handoff-check`` prints them. The
 mean arrival of 1.1 was 312.6, 230.5 and 185.9 ps. The plan holds 1.2 within 5 ps of those, and
 1.2 misses that band at every corner. Sign-off's port skew, the farthest port register from the
 mean, is 26.7 ps in functional mode and 32.6 ps in scan shift at SS, against 34.4 and 37.7 ps in
@@ -256,7 +257,7 @@ loaded.
      - ``req_data`` setup, hold (ps)
    * - SS
      - 0.63 V, 100 C
-     - 353.0 to 408.4
+     - 352.9 to 408.4
      - -1.9, 175.5
    * - TT
      - 0.70 V, 25 C
