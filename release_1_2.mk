@@ -1,5 +1,7 @@
 # Release 1.2: the 1.1 function laid out in full, with its own clock tree, scan order and hold repair
 
+include tools/equivalence_1_2.mk
+
 RESULTS_1_2 = $(FLOW_BUILD)/results/asap7/cedar_emt/1_2
 REPORTS_1_2 = $(FLOW_BUILD)/reports/asap7/cedar_emt/1_2
 STAMPS_1_2  = $(STAMPS)/1_2
@@ -81,14 +83,10 @@ SIGNOFF_1_2    = $(SIGNOFF_OUT)/cedar_emt_1_2
 
 .PHONY: signoff-1.2 checks-1.2 equivalence-layout-1.2
 
-# The proof ends undecided (exit 2) on every 1.2 netlist after the clock-tree stage, while the
-# placed one proves; an undecided proof passes only while the pending list carries it.
+# The copied clock gates need one reset tick before the proof (tools/equivalence_1_2.mk).
 equivalence-layout-1.2: $(ECO_REFERENCE)/reference.v
 	$(MAKE) scan-netlist SCAN_DEF=$(ROUTED_DEF_1_2) SCAN_BUILD=$(SCAN_BUILD_1_2)
-	@( $(call prove_equivalence,$(ECO_REFERENCE),$(SCAN_BUILD_1_2)/cedar_emt.v,$(ECO_EQUIVALENCE)/layout_1_2) ); \
-	  status=$$?; test $$status -eq 0 || { test $$status -eq 2 \
-	    && grep -q '^cedar_emt_1_2_equivalence_layout ' signoff/pending \
-	    && echo "equivalence-layout-1.2: undecided, as signoff/pending states"; }
+	$(call prove_equivalence_after_reset,$(ECO_REFERENCE),$(SCAN_BUILD_1_2)/cedar_emt.v,$(ECO_EQUIVALENCE)/layout_1_2)
 
 checks-1.2:
 	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF_1_2) CHECK_START=$(RESULTS_1_2)/2_floorplan.odb.def \

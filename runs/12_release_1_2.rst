@@ -298,5 +298,11 @@ Setup +35.0 / +133.2 / +183.3 ps and hold +21.9 / +16.4 / +9.3 ps at SS / TT / F
 SLVT 1.6%, power 292.9 mW. With the goals in ``signoff/pending``, ``make signoff`` on a clean clone
 gave SIGNOFF PASS for 1.0 and 1.1 and SIGNOFF OPEN for 1.2 in 74 minutes, and stopped at the
 project's equivalence of the routed 1.2 netlist, which ended undecided with 26,852 registers
-without a partner. The same check proves the placed 1.2 netlist, and fails the same way from the
-clock-tree stage on; sign-off's own equivalence checks pass. The cause was not found.
+without a partner. The same check proves the placed 1.2 netlist, and failed the same way from the
+clock-tree stage on. The cause is the clock-gate copies. Each copy has an enable latch of its own,
+and with nothing reset the copies of one gate may start unlike, which the reference's single gate
+can't. The placed netlist with only the 2,060 copies added also ended undecided (868 s). The job
+of the 1.2 layout now names the reset for one tick, during which every gate is open, and the
+routed netlist of run 9, rebuilt as run 11, proves in 63 s (``make equivalence-layout-1.2``, tools
+notes in ``tools/README.rst``). The same job fails (exit 1) on a copy with one request bit
+swapped. Sign-off's own equivalence checks pass as before.
