@@ -306,3 +306,9 @@ of the 1.2 layout now names the reset for one tick, during which every gate is o
 routed netlist of run 9, rebuilt as run 11, proves in 63 s (``make equivalence-layout-1.2``, tools
 notes in ``tools/README.rst``). The same job fails (exit 1) on a copy with one request bit
 swapped. Sign-off's own equivalence checks pass as before.
+
+A second ``make signoff`` on a clean clone of commit edeb238 ran 96 minutes and ended with exit 0:
+SIGNOFF PASS for 1.0 and 1.1, SIGNOFF OPEN for 1.2 (goals open as listed), with the hand-off
+check of each passing. Its 1.2 block gave the same pair-skew report and sign-off figures as run 9,
+and its equivalence step still ended undecided, as that commit listed. The reset job of commit
+ca3a2cc then proved that clone's routed 1.2 netlist in 80 s.
