@@ -1,11 +1,12 @@
 # Release 1.2: the 1.1 function laid out in full, with its own clock tree, scan order and hold repair
 
 include tools/equivalence_1_2.mk
+include tools/layout_1_2.mk
 
 RESULTS_1_2 = $(FLOW_BUILD)/results/asap7/cedar_emt/1_2
 REPORTS_1_2 = $(FLOW_BUILD)/reports/asap7/cedar_emt/1_2
 STAMPS_1_2  = $(STAMPS)/1_2
-ORFS_1_2    = $(ORFS) DESIGN_CONFIG=$(abspath flow/config_1_2.mk) FLOW_VARIANT=1_2
+ORFS_1_2    = $(ORFS) DESIGN_CONFIG=$(abspath flow/config_1_2.mk) FLOW_VARIANT=1_2 $(LAYOUT_HOOKS_1_2)
 FLOW_1_2    = $(FLOW_COMMON) flow/config_1_2.mk
 CTS_HOOKS_1_2 = flow/1_2/cts.mk flow/macro_clock_detach.tcl flow/1_2/pre_cts.tcl flow/1_2/clock_groups.tcl \
                 flow/1_2/cts.tcl flow/macro_clock.tcl flow/macro_rows.tcl flow/1_2/macro_windows.tcl \
@@ -41,10 +42,11 @@ cts-1.2: place-1.2
 grt-1.2: cts-1.2
 	$(call step_1_2,5_1_grt,$(RESULTS_1_2)/4_cts.odb $(RESULTS_1_2)/4_cts.sdc flow/route.mk flow/global_route.tcl \
 	  flow/global_route_final.tcl flow/1_2/route.mk flow/1_2/global_route.tcl flow/1_2/global_route_final.tcl \
-	  flow/1_2/clock_latency.tcl flow/1_2/hold_chains.tcl)
+	  flow/1_2/clock_latency.tcl flow/1_2/hold_chains.tcl flow/1_2/hold_recovery.tcl)
 
 route-1.2: grt-1.2
-	$(call step_1_2,5_2_route,$(RESULTS_1_2)/5_1_grt.odb $(RESULTS_1_2)/5_1_grt.sdc flow/route.mk)
+	$(call step_1_2,5_2_route,$(RESULTS_1_2)/5_1_grt.odb $(RESULTS_1_2)/5_1_grt.sdc flow/route.mk flow/1_2/route.mk \
+	  flow/1_2/area_recovery.tcl $(LAYOUT_TOOL_FILES_1_2))
 
 final-1.2: route-1.2
 	$(call step_1_2,5_3_fillcell,$(RESULTS_1_2)/5_2_route.odb flow/final.mk,do-5_route do-5_route.sdc,5_route.odb.def)

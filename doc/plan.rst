@@ -629,6 +629,26 @@ leaves a chain that no single cell covers as it is. Cells off the critical paths
 down for area (``repair_timing -recover_power``), and a last hold repair mends the ends that these
 left short of the margin (``runs/12_release_1_2.rst``).
 
+That repair also pads ends that meet its margin narrowly, by an allowance of its own that sign-off's
+timing does not count, and a cell that it adds late can leave an earlier one on the same path with
+little to do. On the global routes of run 11, 1,386 of the 2,670 hold cells could each go and
+leave their ends 10 ps of hold at both corners. ``flow/1_2/hold_recovery.tcl`` therefore ends the
+stage. It takes out each hold cell whose ends keep 10 ps of hold at SS and FF without it, the
+roomiest first, with timing brought up to date after each removal. The 10 ps are the margin of the
+repair on the routed block, which pads any end that the routed wires leave short of it. The step
+comes last, because a hold repair after it put 699 cells back for its allowance in a trial.
+
+Area recovery
+~~~~~~~~~~~~~
+
+The setup repairs before routing size cells for the setup that the placement and global-route
+estimates give, and on the global routes of run 11 setup read 36 ps worse at SS than on the routed
+extraction. After the detailed route, ``flow/1_2/area_recovery.tcl`` sizes the cells off the
+critical paths down (``repair_timing -recover_power``) until setup is 10 ps, the routed repair's
+margin, routes the nets of the moved cells again, and the repair on the routed block then runs as
+in 1.0. The routed repair's own recovery round was tried first, and it undid itself, because it
+changes the wires of more nets than its rounds allow.
+
 Scan and routing
 ~~~~~~~~~~~~~~~~
 

@@ -16,4 +16,13 @@ repair_timing -recover_power 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
+
+# The hold repair also pads ends that meet its margin narrowly, by an allowance of its own, and its
+# later cells leave some earlier ones on the same path with little to do. On the global routes of
+# run 11, 1,386 of the 2,670 hold cells could each go and leave their ends 10 ps of hold at both
+# corners.
+estimate_parasitics -global_routing
+global_route -start_incremental
+source [file join $here hold_recovery.tcl]
+global_route -end_incremental
 source [file join $here .. global_route_final.tcl]

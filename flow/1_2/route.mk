@@ -9,3 +9,11 @@ export CLOCK_LATENCY_FF = 185.9
 # Delay cells, which 1.0 leaves barred, for the repair on the global routes
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
+
+# Hold left at the ends behind a hold cell before it is taken out again, in ps, which is the margin
+# of the repair on the routed block
+export HOLD_RECOVERY_MARGIN = 10
+
+# Setup slack kept when cells are sized down for area on the routed block, in ps, which is the
+# margin of the repair on the routed block
+export AREA_RECOVERY_MARGIN = 10
