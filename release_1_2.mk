@@ -106,3 +106,13 @@ checks-1.2:
 signoff-1.2: final-1.2 eco-synth
 	$(SIGNOFF) run $(CONFIG_1_2) --out $(SIGNOFF_1_2)
 	$(MAKE) eco-xcheck checks-1.2
+
+.PHONY: picture-1.2
+
+# The README's picture of the routed 1.2 block, a third of the drawn size, and the run record's map
+# of the global-route overflow that detailed routing starts from
+picture-1.2: final-1.2
+	IMAGE_DEF=$(ROUTED_DEF_1_2) IMAGE_FILE=$(FLOW_BUILD)/cedar_emt_1_2_route.png $(draw)
+	convert $(FLOW_BUILD)/cedar_emt_1_2_route.png -resize 746x doc/images/cedar_emt.png
+	python3 flow/congestion_image.py $(REPORTS_1_2)/congestion_post_recover_power.rpt \
+	  $(RESULTS_1_2)/4_cts.odb.def runs/images/12_congestion.png
