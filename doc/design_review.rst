@@ -237,8 +237,10 @@ release 1.1. Outcomes on the 1.2 block are given in its run record, ``runs/12_re
        hold repair of 1.2, and a scripted step then cuts each chain of delay cells to one cell
        that covers its delay. The 1.0 settings are unchanged.
      - Hold-cell report by group, chained count, and ``make check-release-inputs`` on the 1.0
-       and 1.1 build inputs. Chained cells fell from 1,693 in 1.0 to 396, where 190 chains need
-       more than one cell gives, and the check passes on this tree (``runs/12_release_1_2.rst``).
+       and 1.1 build inputs. Chained cells fell from 1,693 in 1.0 to 396 in run 9, where 190
+       chains need more than one cell gives, and to 127 in run 13, after the cells with 10 ps to
+       spare at both corners were taken out on the global routes; hold cells in all fell from 5,365
+       to 1,713. The check passes on this tree (``runs/12_release_1_2.rst``).
    * - H4
      - A trunk with short ribs and gated branches on ICGx1, as in 1.0, leaves skew on each
        stage-to-stage transfer. With OCV below the point where its clocks part, that skew is
@@ -298,5 +300,9 @@ release 1.1. Outcomes on the 1.2 block are given in its run record, ``runs/12_re
      - Records state the functional and the shift figures apart. Sign-off's functional figures at
        SS are 34.52 ps for 1.0 and 34.446 ps for 1.1, against 37.035 ps (5% of the period).
      - Sign-off's clock items ``port_skew/func/SS/clk`` and ``port_skew/shift/SS/clk``. For 1.1
-       they give 34.446 ps (at most 37.035) and 37.67 ps (at most 500). The 1.2 run record gives
-       both.
+       they give 34.446 ps (at most 37.035) and 37.67 ps (at most 500), and for 1.2 (run 13)
+       29.392 ps and 34.728 ps. Sign-off's headline ``port_skew`` figure is 37.7, 37.7 and 34.7 ps
+       for 1.0, 1.1 and 1.2. The project's own clock report (``make check-clocks``) gives another
+       figure: the spread of the late clock arrival over the 129 request registers, and over the 129
+       result registers, at SS and FF (26.5 and 12.6 ps at SS in 1.2), not the distance from the
+       mean that sign-off bounds.

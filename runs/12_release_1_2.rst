@@ -1,16 +1,19 @@
 Release 1.2: the 1.1 function laid out anew
 ===========================================
 
-Runs: ``make final-1.2`` with 8 threads on this tree, nine times from the clock-tree stage on (the
-synthesis, floorplan and placement stayed the same from the first run), then ``signoff run
-signoff/cedar_emt_1_2.toml --record`` on the ninth block, and the project's own checks on it. The
-tree experiments listed under Tree attempts ran the clock-tree stage alone on the placed 1.0 or 1.2
-block. Every figure below names the run that gave it.
+Runs: ``make final-1.2`` with 8 threads on this tree, thirteen times from the clock-tree stage on
+(the synthesis, floorplan and placement stayed the same from the first run), then ``signoff run
+signoff/cedar_emt_1_2.toml --record`` on the ninth and on the thirteenth block, and the project's own
+checks on them. Runs 12 and 13 changed only the global-route and detailed-route stages of run 11,
+which rebuilt the ninth block. The tree experiments listed under Tree attempts ran the clock-tree
+stage alone on the placed 1.0 or 1.2 block, and the latency probes under Latency attempts ran on
+the database of the clock-tree stage. Every figure below names the run that gave it.
 
-Results of the ninth run
-------------------------
+Results of the release run
+--------------------------
 
-The ninth run is the release. Its pair-skew report at the clock-tree stage, before any hold repair:
+The thirteenth run is the release. Its clock-tree stage is that of run 9, and so is its pair-skew
+report at that stage, before any hold repair:
 
 .. code-block:: text
 
@@ -39,6 +42,10 @@ The stages printed:
    Hold chains: 601 found, 411 cut to one delay cell with 437 cells removed, 190 kept
    Latency: pad none, mean arrival 318.4 ps at SS and 195.5 ps at FF, 9.6 ps from the latency of 1.1
    [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.
+   Hold recovery: 1386 hold cells with 10 ps to spare, 1122 taken out
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+
+The lines up to the latency pad are those of run 9; the last two are new in runs 12 and 13.
 
 Hold cells by group (``make report-hold-groups``, the routed databases):
 
@@ -48,28 +55,42 @@ Hold cells by group (``make report-hold-groups``, the routed databases):
    * - Group
      - 1.0
      - 1.1
-     - 1.2
+     - 1.2, run 9
+     - 1.2, run 12
+     - 1.2, run 13 (release)
    * - inputs
      - 312
      - 312
      - 173
+     - 152
+     - 153
    * - transfers
      - 2,194
      - 2,194
      - 916
+     - 471
+     - 444
    * - capture
      - 0
      - 0
      - 34
+     - 0
+     - 0
    * - SI
      - 303
      - 308
      - 187
+     - 157
+     - 185
    * - macro inputs
      - 863
      - 863
      - 996
+     - 790
+     - 804
    * - outputs
+     - 0
+     - 0
      - 0
      - 0
      - 0
@@ -77,15 +98,20 @@ Hold cells by group (``make report-hold-groups``, the routed databases):
      - 1,693
      - 1,693
      - 396
+     - 127
+     - 127
    * - total
      - 5,365
      - 5,370
      - 2,702
+     - 1,697
+     - 1,713
 
-The 128 ``req_data`` and one ``req_valid`` inputs take one delay cell each. The macro inputs are
-the one group that grew: the window margin of 10 ps is measured on placement parasitics, and the
-routed macro branches read some leads shorter, so the repair pads those inputs to its own 5 ps
-margin. 190 chains stay, where no single delay cell covers the chain's delay at FF.
+Release 1.2 has 1,713 hold cells against the bound of 2,700, 32% of 1.0's. Each ``req_data`` and
+``req_valid`` input keeps one delay cell in front of its register. The macro inputs are the one
+group still above 1.0's: the window margin of 10 ps is measured on placement parasitics, and the
+routed macro branches read some leads shorter, so the repair pads those inputs to its own margin.
+Chains of more than one cell remain where no single delay cell covers the chain's delay at FF.
 
 Sign-off figures are in the table at the end and in ``signoff.csv`` (rows ``cedar_emt_1_2``).
 
@@ -216,7 +242,8 @@ Failed runs
      - macro leads kept 10 ps inside their windows, power recovery on the global routes
      - 2,702
      - 7
-     - released; see the open items
+     - released as the ninth block, then replaced by run 13; cell area 11,419 um2 and the
+       latency band missed
    * - 10
      - hold end of each macro window kept 20 ps inside (10 ps and the lead drift that run 9
        measured), the nearest size and net where none reaches it
@@ -224,6 +251,22 @@ Failed runs
      - 28
      - nine macro branches climbed to the ``clk`` port net itself, which the top's driver then
        carried: mean arrival 375.8 ps at SS, 904 capture cells, setup -1.7 ps at global route
+   * - 11
+     - the settings of run 9 again at 8 threads
+     - 2,702
+     - 7
+     - none: it rebuilt the ninth block, figure for figure
+   * - 12
+     - hold cells with 10 ps to spare at both corners taken out at the end of the global-route
+       stage; the routed repair asked to recover area as well
+     - 1,697
+     - 3
+     - cell area 11,358 um2: the routed repair's recovery round undid itself
+   * - 13
+     - the same, with cells sized down for area on the routed block before the routed repair
+     - 1,713
+     - 3
+     - released; the latency band missed, see the open items
 
 Run 10 aimed at the macro inputs, the one group that grew over 1.0. In run 9 the routed leads
 at FF (``make check-clocks``) came out 5 to 17 ps shorter than the placement estimates that the
@@ -236,6 +279,129 @@ group rose from 34 to 904 cells. The hook was put back as in run 9, and run 11, 
 of run 9 at the same thread count, rebuilt the ninth block. A later try would give the macro
 branches a root buffer of their own, so that they load neither the port net nor the register
 root.
+
+Hold and area recovery (runs 12 and 13)
+---------------------------------------
+
+Run 11 left 2,702 hold cells, 2 over the bound, and 11,419 um2 of cells against below 11,248.
+Both had one cause that the databases of run 11 showed: the repairs before routing work on
+estimates that read worse than the routed block.
+
+Hold. The hold repair on the global routes pads ends that meet its margin only narrowly, by an
+allowance of its own for coupling and variation that sign-off's timing does not count, and a cell
+that it adds late on a path can leave an earlier cell on the same path with little to do. On the
+global routes of run 11, 1,386 of the 2,670 hold cells could each be taken out and leave every
+end behind them 10 ps of hold at SS and at FF, 10 ps being the margin of the repair on the routed
+block. Mixing corners in one session was ruled out: the same slacks came with only the
+functional constraints loaded. A trial that took those cells out and then ran the hold repair
+again got 699 of them back (292 at a margin of 15 ps), so the removal
+(``flow/1_2/hold_recovery.tcl``) ends the stage, roomiest cell first, with the timing brought up to
+date after each. In run 12 it took out 1,122 of 1,386, the routed repair put 149 back where the
+routed wires left an end short of 10 ps, and the block ended with 1,697 hold cells and hold slack of
++19.6 / +15.6 / +7.8 ps at SS / TT / FF at sign-off. The global route, with fewer cells in the
+spine, ended 3 edges over instead of 7.
+
+Area. The setup repairs on placement and global-route estimates had sized cells for setup that
+read 36 ps worse at SS on the global routes of run 11 than on the routed extraction, and the
+power recovery on the global routes (``repair_timing -recover_power``) changed nothing there, with
+setup at -8 ps in that view. In run 12 the routed repair was asked to recover area as well, and
+its recovery round was undone, because it changed the wires of more nets than its rounds allow:
+cell area stayed at 11,358 um2. Run 13 sizes cells off the critical paths down on the routed
+block, to 10 ps of setup on the extracted wires (``flow/1_2/area_recovery.tcl``), routes the nets
+that moved a second time, and then runs the routed repair as in 1.0. It resized 19,280 cells
+(12,525 down, 5,743 up and 1,012 to another threshold voltage), the second detailed route ended
+with 0 violations, and the routed repair kept its rounds at +13.2 ps of setup and +10.05 ps of hold
+in the flow's view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, except where named)
+     - run 9 (and 11)
+     - run 12
+     - run 13, released
+   * - hold cells (``make report-hold-groups``)
+     - 2,702
+     - 1,697
+     - 1,713
+   * - global route, edges over adjusted capacity
+     - 7
+     - 3
+     - 3
+   * - cell area (um2)
+     - 11,419
+     - 11,358
+     - 10,957
+   * - setup slack, SS / TT / FF (ps)
+     - +35.0 / +133.2 / +183.3
+     - +49.2 / +150.8 / +197.9
+     - +30.4 / +159.4 / +201.5
+   * - hold slack, SS / TT / FF (ps)
+     - +21.9 / +16.4 / +9.3
+     - +19.6 / +15.6 / +7.8
+     - +17.3 / +15.3 / +7.3
+   * - mean register clock arrival, SS / TT / FF (ps)
+     - 319.9 / 240.9 / 197.7
+     - 319.6 / 240.6 / 197.4
+     - 321.3 / 242.2 / 199.1
+   * - power at TT on the workload (mW)
+     - 292.9
+     - 292.9
+     - 291.0
+
+Sizing down costs setup slack at SS, as it should, and leaves every corner positive. The clock
+arrival moved by 1.7 ps between runs 12 and 13 although no clock cell changed its size: the
+second detailed route moved four small cells and the wires around the tree.
+
+Latency attempts
+----------------
+
+The register tree comes out 8.7, 11.7 and 13.2 ps later than 1.1's at SS, TT and FF in run 13,
+and the root pad can only add delay. These probes ran on the database of the clock-tree stage,
+with placement estimates and the flow's constraints (its 1.20 derate on the macro clock cells),
+moving cells and reading the mean arrival of every 20th register and the leads and windows of
+the far macro pairs. None was taken into a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Mean register arrival, SS / FF (ps)
+     - What it does to the macro leads
+   * - the tree as built
+     - 311.5 / 191.1
+     - north 0, north 8 and south 8 tap the ``clk`` port net, FF leads 46.9 to 50.6 ps
+   * - the three macro branches on the port net taken off
+     - 291.0 / 176.0
+     - not possible: these pairs reach their windows only from the port net
+   * - the eight macro branches on the root's net taken off
+     - 298.7 / 181.2
+     - not possible, as above
+   * - both taken off
+     - 278.2 / 166.1
+     - not possible, as above
+   * - every macro branch on a BUFx24 of its own on the port net
+     - 285.6 / 171.3
+     - the far pairs' leads shrink by that buffer's delay
+   * - the three port-net branches on one buffer of their own (BUFx4, 6f, 12f or 24)
+     - 293.0 to 297.5 / 177.4 to 180.8
+     - FF leads of the far pairs 20.3 to 38.1 ps, against window floors of 46.5 to 51.1 ps
+   * - a BUFx12f at the root in place of the BUFx24
+     - 310.2 / 186.9
+     - not read
+   * - the root at the clock pin
+     - 364.2 / 240.2
+     - not read
+   * - a buffer near the clock pin
+     - no gain
+     - not read
+
+The port net carries the top's driver model (a BUFx4 in the constraints) over 104 um from the
+south edge to the root in the spine's middle, and the three far macro pairs tap it because they
+need their macro clocks that early at FF: their inputs' hold sets their window's floor, which
+the flow's derate raises. Every way of taking their load off the port net delays those macros by
+a buffer and takes their leads out of the window, and a lighter root gains 1 to 4 ps. The latency
+stays open with this cause.
 
 The global-route attempts ran the global-route stage alone on the tree of run 3 or run 6. Final
 overflow, after the repairs' incremental routes:
@@ -258,10 +424,14 @@ overflow, after the repairs' incremental routes:
    * - no non-default rule on the clock nets
      - 15
 
-The overflowed edges of the release run (``images/12_congestion.png``) are single tracks, three of
-them at x = 198 to 200 um in the spine, just west of the root buffer and the macro branch buffers
-around it, and one over the north row's halo at pair 4. Each has free tracks, and detailed routing
-ended with 0 violations.
+The overflowed edges of the release run, run 13 (``images/12_congestion.png``, drawn by ``make
+picture-1.2`` from the report of the stage's last incremental route), are three single tracks,
+each one over a capacity of 19 to 24 on a horizontal edge in the spine: at x = 199.5 um beside the
+root buffer, among the nets ``clknet_0_clk`` and a trunk net, at x = 140.2 um against the north
+row's halo, with ``macro_clock_north_0_branch_net``, and at x = 307.8 um among data nets of the
+south bank pair 6 and the way 1 return. Each has free tracks on its layers, and detailed routing
+ended with 0 violations. In run 9 there were seven, three of them at x = 198 to 200 um beside the
+root buffer.
 
 .. image:: images/12_congestion.png
    :width: 640
@@ -270,9 +440,11 @@ Open items of the release
 -------------------------
 
 * the pair-skew bound: 1,414 of 6,066 zero-logic transfers over 8 ps (``signoff/pending``)
-* hold cells: 2,702 against at most 2,700; run 7 reached 2,290 with a tree that failed IR drop
-* global route: 7 edges one track over, not 0
-* the latency band, as sign-off's goals give it (below)
+* global route: 3 edges one track over in run 13, not 0 (``signoff/pending``)
+* the latency band, as sign-off's goals give it (below, and Latency attempts)
+
+The hold-cell bound (1,713 against at most 2,700) and the cell area (10,957 um2 against below
+11,248) are met from run 13 on.
 
 Not checked here: the RVT launch flops of the plan, which were not tried.
 
@@ -312,3 +484,50 @@ SIGNOFF PASS for 1.0 and 1.1, SIGNOFF OPEN for 1.2 (goals open as listed), with 
 check of each passing. Its 1.2 block gave the same pair-skew report and sign-off figures as run 9,
 and its equivalence step still ended undecided, as that commit listed. The reset job of commit
 ca3a2cc then proved that clone's routed 1.2 netlist in 80 s.
+
+Run 13 and the third clean make signoff
+---------------------------------------
+
+``signoff run signoff/cedar_emt_1_2.toml --record`` on the thirteenth block gave SIGNOFF FAIL on
+its goals alone: the cell-area goal now passed, and sign-off fails a pending row under which
+nothing fails. The rows of ``signoff/pending`` were brought up to date (commit b82f49c), with the
+hold-cell row gone as well. ``make signoff`` on a clean clone of b82f49c then ran 137 minutes
+(8,202 s) with 8 threads, the first 63 minutes beside CI, and ended with exit 0. 1.0 gave SIGNOFF
+PASS (28 passed) and 1.1 SIGNOFF PASS (29 passed). The 1.2 block equals run 13 figure for
+figure, and its sign-off printed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 429 s
+   PASS  ir           2 of 2 items passed, 877 s
+   PASS  clocks       10 of 10 items passed, 906 s
+   PASS  drc          3 of 3 items passed, 1426 s
+   OPEN  goals        8 of 11 items passed, 0 s
+           fail clock_arrival_clk_func_SS_ns/max: 0.32127 (at most 0.3176) [open: ...]
+           fail clock_arrival_clk_func_TT_ns/max: 0.24224 (at most 0.2355) [open: ...]
+           fail clock_arrival_clk_func_FF_ns/max: 0.19905 (at most 0.1909) [open: ...]
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF OPEN cedar_emt_1_2 (not signed off): 28 passed; open: goals; not applicable: lock,
+     antenna, rebuilt, levels, faults
+
+Setup +30.4 / +159.4 / +201.5 ps and hold +17.3 / +15.3 / +7.3 ps at SS / TT / FF, shift setup
++3,756 ps at SS, port skew 29.4 ps (functional) and 34.7 ps (scan shift) at SS, clock skew 64.2 ps,
+clock slew at most 45.7 ps at TT, IR drop 2.92% VDD and 2.63% VSS, cell area 10,957 um2, 58,916
+cells, SLVT 1.6%, power 291.0 mW. The project's checks that followed passed: the four-state run,
+the floorplan check with a spread of one, SLVT, bank groups, the clock report at SS and FF, scan
+shift through all 16 chains, the equivalence of the routed netlist after one reset tick, and the
+hand-off check against 1.0's abstract and pin order. The pair-skew check failed as listed. By
+group, power is 16.2 mW in the clock tree, 20.2 in flops, 10.0 in logic, 0.2 in hold cells and
+244.4 in the macros. The control mutants stood at 13 of 20 by the design's own bench in this
+1.2 run, one below the release bar, with mutant 110 left undecided by sign-off's analysis
+(``tb/README.rst``).
+
+``signoff run signoff/cedar_emt_1_2.toml --release`` on the same build gave SIGNOFF FAIL (28 passed;
+failed: goals): a release leaves no pending row open, so the three clock-arrival goals fail. Its
+mutants check passed, with 16 of 20 control mutants caught by the design's own bench.
+
+CI on a clean clone of b82f49c passed in 3,803 s (63 minutes 23 seconds), beside the make signoff
+run, against 32 minutes for commit ca3a2cc. Its function checks took 14 minutes, the 1.2 flow to
+GDS 28 minutes (the detailed-route stage, now with the area recovery and its second route, 16.5
+minutes), and the checks and partial sign-off runs on the layout 21 minutes.
+

@@ -3,9 +3,11 @@ Runs
 
 Each row is a run that decided something. Figures are at SS with 5% OCV. Records of each run are
 in this folder. ``signoff.csv`` is written by ``signoff run signoff/cedar_emt.toml --record`` on
-the block of ``08_outline_at_62``, and by ``signoff run signoff/cedar_emt_eco.toml --record`` on
-the ECO block of ``10_eco_status`` (the rows named ``cedar_emt_eco``), and every later whole
-sign-off run of either holds its main figures to within 2% of them. Rows from ``10_eco_status``
+the block of ``08_outline_at_62``, by ``signoff run signoff/cedar_emt_eco.toml --record`` on
+the ECO block of ``10_eco_status`` (the rows named ``cedar_emt_eco``), and by ``signoff run
+signoff/cedar_emt_1_2.toml --record`` on run 13 of ``12_release_1_2`` (the rows named
+``cedar_emt_1_2``), and every later whole sign-off run of each holds its main figures to within 2%
+of them. Rows from ``10_eco_status``
 on are the release 1.1 ECO on the routed 1.0 block, whose overflow is that of 1.0, because the
 incremental route adds none.
 
@@ -196,3 +198,19 @@ incremental route adds none.
      - 28
      - not read
      - not read
+   * - ``12_release_1_2``, run 12
+     - GDS
+     - +49.2 (sign-off)
+     - 0
+     - +7.8 FF (sign-off)
+     - 3
+     - 0
+     - 11,358
+   * - ``12_release_1_2``, run 13 (release)
+     - GDS
+     - +30.4 (sign-off)
+     - 0
+     - +7.3 FF (sign-off)
+     - 3
+     - 0
+     - 10,957
