@@ -529,5 +529,7 @@ mutants check passed, with 16 of 20 control mutants caught by the design's own b
 CI on a clean clone of b82f49c passed in 3,803 s (63 minutes 23 seconds), beside the make signoff
 run, against 32 minutes for commit ca3a2cc. Its function checks took 14 minutes, the 1.2 flow to
 GDS 28 minutes (the detailed-route stage, now with the area recovery and its second route, 16.5
-minutes), and the checks and partial sign-off runs on the layout 21 minutes.
+minutes), and the checks and partial sign-off runs on the layout 21 minutes. CI on a clean clone
+of d23f9f5, which adds only these records, ``make picture-1.2`` and its pictures, passed in 3,518 s
+(58 minutes 38 seconds) with nothing else running.
 
