@@ -238,10 +238,10 @@ Hold margin at the top
 
 The block's worst hold slack at sign-off is 7.3 ps at FF (17.3 ps at SS). Its repairs keep a margin
 of 5 ps on the global routes and 10 ps on the routed block in their own view, and hold cells with
-more than 10 ps to spare were taken out again. Timed flat at the top, with the top's own clock tree and OCV on the shared part of
-it, the block's inner hold paths can read a few ps worse than alone, and the margin is kept for
-that. The top should time hold flat once, from the block's netlist and SPEF, rather than trust the
-timing model alone for the block's inner paths.
+more than 10 ps to spare were taken out again. Timed flat at the top, with the top's own clock tree
+and OCV on the shared part of it, the block's inner hold paths can read a few ps worse than alone,
+and the margin is kept for that. The top should time hold flat once, from the block's netlist and
+SPEF, rather than trust the timing model alone for the block's inner paths.
 
 Corners
 -------
