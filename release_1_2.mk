@@ -83,12 +83,22 @@ ORDER_1_2      = $(RESULTS_1_2)/scan_chains_cts.txt
 SCAN_BUILD_1_2 = $(SIM_BUILD)/scan_1_2
 SIGNOFF_1_2    = $(SIGNOFF_OUT)/cedar_emt_1_2
 
-.PHONY: signoff-1.2 checks-1.2 equivalence-layout-1.2
+.PHONY: signoff-1.2 checks-1.2 equivalence-layout-1.2 equivalence-layout-1.2-bad
 
 # The copied clock gates need one reset tick before the proof (tools/equivalence_1_2.mk).
 equivalence-layout-1.2: $(ECO_REFERENCE)/reference.v
 	$(MAKE) scan-netlist SCAN_DEF=$(ROUTED_DEF_1_2) SCAN_BUILD=$(SCAN_BUILD_1_2)
 	$(call prove_equivalence_after_reset,$(ECO_REFERENCE),$(SCAN_BUILD_1_2)/cedar_emt.v,$(ECO_EQUIVALENCE)/layout_1_2)
+
+# A copy of the routed netlist with one gate copy on its sibling gate's enable must be found
+# different (exit 1). The job took 39 minutes with 4 threads to find it on run 13, so this runs on
+# request and not in make signoff.
+equivalence-layout-1.2-bad: $(ECO_REFERENCE)/reference.v
+	$(MAKE) scan-netlist SCAN_DEF=$(ROUTED_DEF_1_2) SCAN_BUILD=$(SCAN_BUILD_1_2)
+	python3 tests/netlist_copy.py $(SCAN_BUILD_1_2)/cedar_emt.v $(SCAN_BUILD_1_2)/copy_enable.v \
+	  --move-pin 'north[0].u_pair.capture[0].u_gate.u_cell_copy' ENA 'north[0].u_pair.capture[1].u_gate.u_cell'
+	@( $(call prove_equivalence_after_reset,$(ECO_REFERENCE),$(SCAN_BUILD_1_2)/copy_enable.v,$(ECO_EQUIVALENCE)/copy_enable) ); \
+	  status=$$?; test $$status -eq 1 || { echo "equivalence-layout-1.2-bad: exit $$status, expected 1"; exit 1; }
 
 checks-1.2:
 	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF_1_2) CHECK_START=$(RESULTS_1_2)/2_floorplan.odb.def \

@@ -47,6 +47,31 @@ def move_input(text, source, target):
     return text
 
 
+def move_pin(text, prefix, pin, other):
+    """Connect one pin of the first instance named prefix... to the net on that pin of other."""
+    statements = {}
+    for statement in re.finditer(r"[^;]*;", text):
+        words = statement.group(0).split(None, 2)
+        if len(words) != 3:
+            continue
+        name = plain(words[1])
+        if name == other or (name.startswith(prefix) and "first" not in statements):
+            statements["other" if name == other else "first"] = (name, statement)
+    if len(statements) != 2:
+        raise SystemExit(f"netlist_copy: no instance {prefix}... or {other}")
+    net = dict(PIN.findall(statements["other"][1].group(0))).get(pin)
+    if net is None:
+        raise SystemExit(f"netlist_copy: {other} has no {pin}")
+    name, target = statements["first"]
+    edited, count = re.subn(r"(\.%s\s*\()\s*(\\\S+\s|[^(){}\s]+)\s*\)" % pin,
+                            lambda found: found.group(1) + net.strip() + " )",
+                            target.group(0), count=1)
+    if count != 1:
+        raise SystemExit(f"netlist_copy: {name} has no {pin}")
+    print(f"netlist_copy: {name} {pin} on {plain(net)}")
+    return text[:target.start()] + edited + text[target.end():]
+
+
 def bypass(text, order, chain, position):
     """Take one flop off its chain by feeding the next flop from the same scan input."""
     flops = []
@@ -91,6 +116,7 @@ def main():
     parser.add_argument("--drop-pinless", action="store_true")
     parser.add_argument("--move-input", nargs=2, metavar=("NET", "OTHER"))
     parser.add_argument("--bypass", nargs=3, metavar=("ORDER", "CHAIN", "POSITION"))
+    parser.add_argument("--move-pin", nargs=3, metavar=("PREFIX", "PIN", "OTHER"))
     arguments = parser.parse_args()
 
     with open(arguments.source) as handle:
@@ -101,6 +127,8 @@ def main():
         text = drop_pinless(text)
     if arguments.move_input:
         text = move_input(text, *arguments.move_input)
+    if arguments.move_pin:
+        text = move_pin(text, *arguments.move_pin)
     if arguments.bypass:
         order, chain, position = arguments.bypass
         text = bypass(text, order, int(chain), int(position))
