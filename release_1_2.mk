@@ -9,8 +9,9 @@ STAMPS_1_2  = $(STAMPS)/1_2
 ORFS_1_2    = $(ORFS) DESIGN_CONFIG=$(abspath flow/config_1_2.mk) FLOW_VARIANT=1_2 $(LAYOUT_HOOKS_1_2)
 FLOW_1_2    = $(FLOW_COMMON) flow/config_1_2.mk
 CTS_HOOKS_1_2 = flow/1_2/cts.mk flow/macro_clock_detach.tcl flow/1_2/pre_cts.tcl flow/1_2/clock_groups.tcl \
-                flow/1_2/cts.tcl flow/macro_clock.tcl flow/macro_rows.tcl flow/1_2/macro_windows.tcl \
-                flow/1_2/scan_branches.tcl scripts/pair_skew.tcl scripts/layout_checks.tcl
+                flow/1_2/cts.tcl flow/macro_clock.tcl flow/1_2/macro_root.tcl flow/macro_rows.tcl \
+                flow/1_2/macro_windows.tcl flow/1_2/scan_branches.tcl scripts/pair_skew.tcl \
+                scripts/layout_checks.tcl
 
 .PHONY: floorplan-1.2 place-1.2 cts-1.2 grt-1.2 route-1.2 final-1.2
 

@@ -4,11 +4,13 @@
 # must come out neither earlier nor later than that once routed. One or two pad cells between the
 # clock pin and the root take up the difference, the chain that comes nearest at both corners.
 # They delay the registers and every macro branch alike, and the port budgets count from the mean
-# register arrival, so they move no slack. This runs on the global routes, whose estimate of the
-# tree came within 2 ps of the routed extraction, where the placement estimate read it up to 60 ps
-# early.
+# register arrival, so they move no slack. This runs on the global routes, whose estimate comes
+# nearest the routed extraction, where the placement estimate read the tree up to 60 ps early. In
+# runs 13 to 15 of the 1.2 record the routed tree still came out 2.3 to 4.7 ps later at SS and 2.4
+# to 4.1 ps later at FF than this estimate, so the pad aims the most of that below 1.1's latency.
 set block [ord::get_db_block]
-set targets [list $::env(CLOCK_LATENCY_SS) $::env(CLOCK_LATENCY_FF)]
+set targets [list [expr {$::env(CLOCK_LATENCY_SS) - $::env(CLOCK_LATENCY_DRIFT_SS)}] \
+               [expr {$::env(CLOCK_LATENCY_FF) - $::env(CLOCK_LATENCY_DRIFT_FF)}]]
 set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                BUFx12f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 
@@ -111,5 +113,5 @@ foreach inst [$block getInsts] {
   }
 }
 set means [mean_arrivals $sample]
-puts [format "Latency: pad %s, mean arrival %.1f ps at SS and %.1f ps at FF, %.1f ps from the latency of 1.1" \
+puts [format "Latency: pad %s, mean arrival %.1f ps at SS and %.1f ps at FF, %.1f ps from the aim" \
         [expr {[llength $best] ? [join $best " and "] : "none"}] {*}$means $best_miss]

@@ -10,6 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set here [file dirname [info script]]
 source [file join $here .. macro_clock.tcl]
+source [file join $here macro_root.tcl]
 source [file join $here macro_windows.tcl]
 source [file join $here scan_branches.tcl]
 

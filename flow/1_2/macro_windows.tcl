@@ -44,13 +44,63 @@ proc window_margin {row pair} {
   return $margin
 }
 
-# A pair closer than window_margin to either end of its window tries each size of its three branch
-# cells, and then each net further up the tree, up to the clock pin's own, and keeps the first that
-# brings it that far inside. The margin keeps the macro inputs clear of the hold repair's own
-# margin once the tree is routed.
+# The east macro of a pair gets a leaf buffer of its own, so that each leaf drives one 25 fF clock
+# pin where it drove two.
+proc split_leaf {name west east} {
+  set block [ord::get_db_block]
+  set leaf [$block findInst $name]
+  set feed [[$leaf findITerm A] getNet]
+  set pin [$east findITerm clk]
+  set pin_net [$pin getNet]
+  set box [$pin getBBox]
+  lassign [$leaf getLocation] x y
+  set cell [odb::dbInst_create $block [$leaf getMaster] ${name}_east]
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_east_net]
+  $net setSigType CLOCK
+  set kept {}
+  foreach object [list $feed $pin_net $east] {
+    lappend kept [$object isDoNotTouch]
+    $object setDoNotTouch 0
+  }
+  [$cell findITerm A] connect $feed
+  [$cell findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  foreach object [list $feed $pin_net $east] flag $kept {
+    $object setDoNotTouch $flag
+  }
+  $net setDoNotTouch 1
+  set box [[$west findITerm clk] getBBox]
+  $leaf setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+  return $cell
+}
+
+# A pair closer than window_margin to either end of its window tries each size of its branch cells,
+# and then each net further up the tree, up to the clock pin's own, and keeps the first that brings
+# it that far inside. Before a pair climbs to the clock pin's net, its leaf is split in two and the
+# sizes are tried again, because a split costs that net nothing. The margin keeps the macro inputs
+# clear of the hold repair's own margin once the tree is routed.
 set window_margin $::env(CLOCK_WINDOW_MARGIN)
 set block [ord::get_db_block]
 set branch_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set port_net [[$block findBTerm clk] getNet]
+
+# A branch cell on the clock pin's net is a BUFx4, whatever the size of the others, because its
+# input loads the net that the top's driver carries to the root (macro_root.tcl). Its 0.6 fF is a
+# quarter of a BUFx24's, and with three such cells the registers' clock came 2 ps earlier at SS and
+# FF on the global routes of run 14, against BUFx12.
+proc size_branch_cells {cells size} {
+  upvar 1 port_net port_net
+  foreach cell $cells {
+    $cell swapMaster [[ord::get_db] findMaster $size]
+  }
+  set branch [lindex $cells 2]
+  if {[[$branch findITerm A] getNet] eq $port_net} {
+    $branch swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  }
+}
 # Moving one branch loads the nets that others tap, so the pairs are visited again until none moves.
 # A pair that can't be brought that far in stays where it was left, and only a lead outside its
 # window stops the hook.
@@ -64,6 +114,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     incr moved
     set cells [lmap suffix {"" _repeater _branch} {$block findInst $name$suffix}]
+    if {[set east_leaf [$block findInst ${name}_east]] ne "NULL"} {
+      lappend cells $east_leaf
+    }
     foreach cell $cells {
       $cell setDoNotTouch 0
     }
@@ -71,9 +124,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set placed 0
     while {!$placed} {
       foreach size $branch_sizes {
-        foreach cell $cells {
-          $cell swapMaster [[ord::get_db] findMaster $size]
-        }
+        size_branch_cells $cells $size
         estimate_parasitics -placement
         if {[window_margin $row $pair] >= $window_margin} {
           set placed 1
@@ -91,11 +142,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
       if {$above eq "NULL" || [$above getNet] eq "NULL"} {
         break
       }
+      if {[$above getNet] eq $port_net && [llength $cells] == 3} {
+        lappend cells [split_leaf $name [dict get $macros $row,$pair,west] [dict get $macros $row,$pair,east]]
+        puts "Macro clocks: $row pair $pair split into a leaf buffer for each macro"
+        continue
+      }
       $input disconnect
       $input connect [$above getNet]
-      foreach cell $cells {
-        $cell swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-      }
+      size_branch_cells $cells BUFx12f_ASAP7_75t_L
     }
     foreach cell $cells {
       $cell setDoNotTouch 1

@@ -6,6 +6,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/1_2/global_route_final.tcl
 export CLOCK_LATENCY_SS = 312.6
 export CLOCK_LATENCY_FF = 185.9
 
+# How much later the routed tree comes out than the estimate on the global routes, in ps
+export CLOCK_LATENCY_DRIFT_SS = 4.7
+export CLOCK_LATENCY_DRIFT_FF = 4.1
+
 # Delay cells, which 1.0 leaves barred, for the repair on the global routes
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
