@@ -13,18 +13,18 @@ cedar_emt,synth_cells,48109
 cedar_emt,timed_endpoints,106028
 cedar_emt,wire_length_um,1.63275e+06
 cedar_emt_1_2,bench_lookups_per_us,1312
-cedar_emt_1_2,cell_area_um2,10956.7
+cedar_emt_1_2,cell_area_um2,10984.1
 cedar_emt_1_2,core_area_um2,15793.9
 cedar_emt_1_2,die_area_um2,88653.4
 cedar_emt_1_2,excepted_endpoints,0
 cedar_emt_1_2,exceptions,1
-cedar_emt_1_2,hold_slack_ns,0.007272
+cedar_emt_1_2,hold_slack_ns,0.0086
 cedar_emt_1_2,period_ns,0.7407
-cedar_emt_1_2,power_mw,290.988
-cedar_emt_1_2,setup_slack_ns,0.030393
+cedar_emt_1_2,power_mw,290.905
+cedar_emt_1_2,setup_slack_ns,0.026319
 cedar_emt_1_2,synth_cells,48250
 cedar_emt_1_2,timed_endpoints,112368
-cedar_emt_1_2,wire_length_um,1.63353e+06
+cedar_emt_1_2,wire_length_um,1.63738e+06
 cedar_emt_eco,bench_lookups_per_us,1312
 cedar_emt_eco,cell_area_um2,11248.1
 cedar_emt_eco,core_area_um2,15793.9
