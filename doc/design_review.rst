@@ -226,8 +226,10 @@ release 1.1. Outcomes on the 1.2 block are given in its run record, ``runs/12_re
        on the global routes. Each pair's lead must lie inside a window measured at SS and FF from the hold
        slacks at its macro inputs and capture registers, and the clock-tree hook stops outside it.
      - Sign-off goals on the mean clock arrival at each corner (312.6, 230.5 and 185.9 ps, plus or
-       minus 5), and ``macro_windows.txt`` of the clock-tree stage. Outcome in
-       ``runs/12_release_1_2.rst``.
+       minus 5), and ``macro_windows.txt`` of the clock-tree stage. The tree as first built missed
+       the band by 8.7 to 13.2 ps (run 13). With the macro branches off the root's net, split macro
+       leaves, a BUFx12 root and the trunk on M6 and M7, run 16 gave 312.8, 231.7 and 187.1 ps with
+       every lead inside its window (``runs/12_release_1_2.rst``, Latency runs).
    * - H3
      - The plan's hold repair counted on the delay cells, but the don't-use list of the 1.0
        settings, which 1.2 builds on, bars them by its ``*xp*`` entry. Hold repair would chain
@@ -238,9 +240,9 @@ release 1.1. Outcomes on the 1.2 block are given in its run record, ``runs/12_re
        that covers its delay. The 1.0 settings are unchanged.
      - Hold-cell report by group, chained count, and ``make check-release-inputs`` on the 1.0
        and 1.1 build inputs. Chained cells fell from 1,693 in 1.0 to 396 in run 9, where 190
-       chains need more than one cell gives, and to 127 in run 13, after the cells with 10 ps to
-       spare at both corners were taken out on the global routes; hold cells in all fell from 5,365
-       to 1,713. The check passes on this tree (``runs/12_release_1_2.rst``).
+       chains need more than one cell gives, and to 127 in run 13 and 126 in run 16, after the cells
+       with 10 ps to spare at both corners were taken out on the global routes; hold cells in all
+       fell from 5,365 to 1,601 (run 16). The check passes on this tree (``runs/12_release_1_2.rst``).
    * - H4
      - A trunk with short ribs and gated branches on ICGx1, as in 1.0, leaves skew on each
        stage-to-stage transfer. With OCV below the point where its clocks part, that skew is
@@ -251,7 +253,7 @@ release 1.1. Outcomes on the 1.2 block are given in its run record, ``runs/12_re
        before hold repair.
      - Pair-skew report (``scripts/pair_skew.tcl``) at the clock-tree stage, seen to fail on the
        1.0 tree (``make check-pair-skew-bad``). On the 1.2 tree the median is 4.9 ps against 1.0's
-       10.5, but 1,414 of 6,066 transfers are still over the bound, mostly between registers that
+       10.5, but 1,413 of 6,066 transfers are still over the bound (run 16), mostly between registers that
        were not grouped, and the sign-off pending list carries the miss
        (``runs/12_release_1_2.rst``).
    * - H5
@@ -300,9 +302,9 @@ release 1.1. Outcomes on the 1.2 block are given in its run record, ``runs/12_re
      - Records state the functional and the shift figures apart. Sign-off's functional figures at
        SS are 34.52 ps for 1.0 and 34.446 ps for 1.1, against 37.035 ps (5% of the period).
      - Sign-off's clock items ``port_skew/func/SS/clk`` and ``port_skew/shift/SS/clk``. For 1.1
-       they give 34.446 ps (at most 37.035) and 37.67 ps (at most 500), and for 1.2 (run 13)
-       29.392 ps and 34.728 ps. Sign-off's headline ``port_skew`` figure is 37.7, 37.7 and 34.7 ps
-       for 1.0, 1.1 and 1.2. The project's own clock report (``make check-clocks``) gives another
-       figure: the spread of the late clock arrival over the 129 request registers, and over the 129
-       result registers, at SS and FF (26.5 and 12.6 ps at SS in 1.2), not the distance from the
-       mean that sign-off bounds.
+       they give 34.446 ps (at most 37.035) and 37.67 ps (at most 500), and for 1.2 (run 16)
+       25.731 ps and 34.245 ps (29.392 and 34.728 ps in run 13). Sign-off's headline
+       ``port_skew`` figure is 37.7, 37.7 and 34.2 ps for 1.0, 1.1 and 1.2. The project's own clock
+       report (``make check-clocks``) gives another figure: the spread of the late clock arrival
+       over the 129 request registers, and over the 129 result registers, at SS and FF (27.5 and
+       13.4 ps at SS in 1.2), not the distance from the mean that sign-off bounds.

@@ -9,13 +9,12 @@ views below.
 
 These notes describe release 1.2. It has the function of release 1.1 (ECC event counts behind a
 STATUS beat, opcode 6), laid out anew from synthesis on the outline, pins, macro placement and
-power grid of 1.0, with its own clock tree, scan order and hold repair. Release 1.2 is not signed
-off: sign-off's goals miss the clock-arrival band named below, and other targets of the release
-stay open (README, Status). Every figure here was read from two steps of one ``make signoff`` on
-a clean clone of commit b82f49c, whose 1.2 block equals the thirteenth of the run record "Release
-1.2: the 1.1 function laid out anew" (``runs/12_release_1_2.rst``). The first is the whole
-sign-off run on that block, which gave SIGNOFF OPEN on its clock-arrival goal alone. The second
-is ``make handoff`` and ``make handoff-check`` on the same block.
+power grid of 1.0, with its own clock tree, scan order and hold repair. Release 1.2 is signed
+off, and two of its own layout targets stay open (README, Status). Every figure here was read from
+two steps of one ``make signoff`` on a clean clone of commit 1c998d0, whose 1.2 block is the
+sixteenth of the run record "Release 1.2: the 1.1 function laid out anew"
+(``runs/12_release_1_2.rst``). The first is the whole sign-off run on that block, which gave
+SIGNOFF PASS. The second is ``make handoff`` and ``make handoff-check`` on the same block.
 
 Changes from 1.1
 ----------------
@@ -26,15 +25,15 @@ IR-drop share, and nothing else.
 * The function and the 28-cycle latency are those of 1.1.
 * The outline, the pins and their order, the supply stripes and the abstract are those of 1.0.
   The hand-off check shows that ``cedar_emt.lef`` and ``pin_order.csv`` equal 1.0's line for line.
-* The timing models, netlist, SPEF and GDS are new. The mean register clock arrival is 321.3,
-  242.2 and 199.1 ps at SS, TT and FF, later than 1.1's by 8.7, 11.7 and 13.2 ps (Clock, below).
-  A top balanced to 1.1's arrival must move its tree by that much.
+* The timing models, netlist, SPEF and GDS are new. The mean register clock arrival is 312.8,
+  231.7 and 187.1 ps at SS, TT and FF, later than 1.1's by 0.2, 1.2 and 1.2 ps (Clock, below),
+  within the 5 ps that a top balanced to 1.1's arrival allows.
 * Each ``req_data`` and ``req_valid`` input now has one delay cell in front of its register. At
-  the pins the worst ``req_data`` bit needs 10.1 ps less hold and 21.1 ps more setup than in 1.1
-  at SS, and 7.5 ps more hold and 2.8 ps less setup at FF (Corners, below).
+  the pins the worst ``req_data`` bit needs 13.6 ps less hold and 12.6 ps more setup than in 1.1
+  at SS, and 3.2 ps less hold and 0.3 ps less setup at FF (Corners, below).
 * Every scan chain has a new order, taken by clock branch, and new lengths: chains 0 to 8 have
   1,194 flops and chains 9 to 15 have 1,193. The order is ``scan_chains.txt`` in the views.
-* The block's own IR drop is 2.92% on VDD and 2.63% on VSS, so the top's share at the stripes is
+* The block's own IR drop is 2.95% on VDD and 2.62% on VSS, so the top's share at the stripes is
   smaller than in 1.1 (Supply, below).
 
 The views of 1.0 and 1.1 are still built by ``make final handoff-1.0`` into
@@ -76,7 +75,7 @@ routed DEF.
      - each chain's flops in shift order, from ``scan_in`` to ``scan_out``
 
 The kit has one set of extraction rules, so one SPEF serves every corner. Sign-off's own
-extraction of this block gave 309.68 pF of wire capacitance at SS, TT and FF alike.
+extraction of this block gave 311.01 pF of wire capacitance at SS, TT and FF alike.
 
 ``cedar_emt.sdc`` sources the sign-off helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
 so it can only be read where that helper is installed. ``cedar_emt_resolved.sdc`` needs no helper.
@@ -131,10 +130,10 @@ Every stripe runs exactly from the south edge to the north edge (y = 0 to 207.63
 shape of the block, in the layout or in the abstract, lies outside the outline.
 
 Sign-off's static IR check, with each net held ideal over its 20 stripes, gave a worst drop inside
-the block of 20.4 mV on VDD (2.92%) and 18.4 mV on VSS (2.63%) at TT and 0.70 V, for 291.0 mW in the
+the block of 20.6 mV on VDD (2.95%) and 18.4 mV on VSS (2.62%) at TT and 0.70 V, for 290.9 mW in the
 workload test. The block was held to 3% per rail. The drop of the top's own grid up to the stripes
 adds to these figures, so of the 3% that the specification allows per rail, the top's grid may take
-0.08% on VDD (0.6 mV) and 0.37% on VSS (2.6 mV) at the stripes. That is less than 1.1 left
+0.05% on VDD (0.4 mV) and 0.38% on VSS (2.6 mV) at the stripes. That is less than 1.1 left
 (0.47% and 0.64%). The macros' power comes only from their view, so sign-off marks power and
 IR drop as estimates.
 
@@ -154,20 +153,20 @@ mean arrival at the registers is the time from which the port budgets count.
      - Clock-tree delay in the model, min to max (ps)
      - Mean register arrival, sign-off (ps)
    * - SS
-     - 163.9 to 333.9
-     - 321.3
+     - 148.8 to 320.4
+     - 312.8
    * - TT
-     - 128.9 to 263.9
-     - 242.2
+     - 115.2 to 248.7
+     - 231.7
    * - FF
-     - 108.8 to 224.6
-     - 199.1
+     - 95.7 to 208.1
+     - 187.1
 
 Model figures are the first points of their tables (no slew at ``clk``), as ``make
 handoff-check`` prints them. The
 mean arrival of 1.1 was 312.6, 230.5 and 185.9 ps. The plan holds 1.2 within 5 ps of those, and
-1.2 misses that band at every corner. Sign-off's port skew, the farthest port register from the
-mean, is 29.4 ps in functional mode and 34.7 ps in scan shift at SS, against 34.4 and 37.7 ps in
+1.2 lies within 1.2 ps at every corner. Sign-off's port skew, the farthest port register from the
+mean, is 25.7 ps in functional mode and 34.2 ps in scan shift at SS, against 34.4 and 37.7 ps in
 1.1.
 
 The top should balance its tree so that the block's registers are clocked together with the
@@ -183,8 +182,8 @@ chains 9 to 15 have 1,193 (in 1.1, 1,191 to 1,203), and ``scan_chains.txt`` give
 ``scan_en`` is low in functional mode, where sign-off holds it at 0 by case analysis, and high in
 scan shift, where ``clk`` runs at 100 MHz. In scan shift ``scan_en`` is timed like any input, with
 4 ns of input delay, and its paths to the 19,224 SE pins of 1.0 had 4,378 ps of setup slack at SS
-and 69.7 ps of hold slack at FF at that block's sign-off. In 1.2 the whole shift mode has 3,756 ps of
-setup slack at SS and 7.3 ps of hold slack at FF. A chain shifts one bit per cycle, so a full load
+and 69.7 ps of hold slack at FF at that block's sign-off. In 1.2 the whole shift mode has 3,630 ps of
+setup slack at SS and 8.6 ps of hold slack at FF. A chain shifts one bit per cycle, so a full load
 takes 1,194 cycles.
 
 The timing models are of the functional mode alone. ``scan_en`` therefore has no arcs in them,
@@ -236,7 +235,7 @@ In other words, the top has 300 ps from the clock at its launching register to a
 Hold margin at the top
 ----------------------
 
-The block's worst hold slack at sign-off is 7.3 ps at FF (17.3 ps at SS). Its repairs keep a margin
+The block's worst hold slack at sign-off is 8.6 ps at FF (10.4 ps at SS). Its repairs keep a margin
 of 5 ps on the global routes and 10 ps on the routed block in their own view, and hold cells with
 more than 10 ps to spare were taken out again. Timed flat at the top, with the top's own clock tree
 and OCV on the shared part of it, the block's inner hold paths can read a few ps worse than alone,
@@ -259,16 +258,16 @@ loaded.
      - ``req_data`` setup, hold (ps)
    * - SS
      - 0.63 V, 100 C
-     - 354.8 to 409.9
-     - -42.6, 194.3
+     - 351.0 to 411.5
+     - -51.1, 190.8
    * - TT
      - 0.70 V, 25 C
-     - 269.3 to 307.8
-     - -58.7, 160.6
+     - 262.4 to 303.5
+     - -59.8, 153.6
    * - FF
      - 0.77 V, 0 C
-     - 220.8 to 249.8
-     - -64.8, 145.8
+     - 212.1 to 243.6
+     - -62.3, 135.1
 
 The views of 1.1, checked in the same ``make signoff``, give ``req_data`` setup and hold of -63.7
 and 204.4 ps at SS, -64.8 and 161.0 ps at TT and -62.0 and 138.3 ps at FF.

@@ -544,7 +544,8 @@ gate with the same enable and test enable as the gate that it copies, so functio
 unchanged, and sign-off's equivalence check proves it.
 
 The tree builder then makes the trunk from a BUFx24 root down to the leaf driver inputs, and leaves
-the nets below them as they are. Leaf drivers are sized by the pins that they drive (BUFx4 up to 8,
+the nets below them as they are. The root becomes a BUFx12 once the macro branches leave its net
+(Latency). Leaf drivers are sized by the pins that they drive (BUFx4 up to 8,
 BUFx8 up to 16, BUFx12f above) and sit at the middle of their registers, stepped through four rows
 6 um apart. Runs with BUFx12f everywhere and all of them in the spine's middle rows took the rails
 3.7% down at sign-off. After the tree, the leaf drivers and gate copies are kept from
@@ -567,14 +568,39 @@ Latency
 The top balances its tree to the block's mean register clock arrival (Cedar-EMT integration notes,
 Clock), so the latency of 1.2 is held to that of 1.1.
 
-The placement estimate of this tree read its clock 30 to 60 ps early against the routed extraction,
-while the estimate on the global routes came within 2 ps of it. The root is therefore padded after
-global routing, by ``flow/1_2/clock_latency.tcl``. It tries one or two cells of six BUF sizes,
-HB1xp67 and HB2xp67 between the clock pin and every load of the clock pin, and keeps the chain
-whose larger miss of 1.1's mean register arrival at SS and at FF is smallest, or none. The pad delays the registers and
+As first built, the tree came out 9 to 13 ps later than 1.1's (run 13), and most of the difference
+sat on the clock pin's net. The top's driver model, a BUFx4, carries that net 104 um from the south
+edge to the root, and every femtofarad on it delays the whole tree. The three far macro pairs tap
+it too, because only there do their leads reach their windows. Four changes take load off that net
+and the trunk. Each was judged on the global routes, and together they took the estimate there
+from 318.4 and 195.5 ps to 310.9 and 184.9 ps at SS and FF (``runs/12_release_1_2.rst``, runs 14 to
+16).
+
+* The macro branches that the macro clock hook hangs on the root's net move to a BUFx12 of their
+  own on the clock pin's net (``flow/1_2/macro_root.tcl``). The root then drives the trunk alone,
+  and it becomes a BUFx12 as well.
+* A branch cell on the clock pin's net is a BUFx4, whose 0.6 fF input is a quarter of a BUFx24's,
+  whatever the size of the pair's other cells (Macro clock windows).
+* A pair that needs more lead splits its leaf buffer before it climbs to the clock pin's net, so
+  that its lead grows at no cost to that net (Macro clock windows).
+* The trunk, the nets from the root down to the tree builder's last level, runs on M6 and M7
+  (``flow/1_2/global_route.tcl``). The router had put most of it on M4, whose wires have about
+  twice the resistance.
+
+The tree has more wire than 1.1's, so it is relatively slower at FF. The BUFx12 root mends that
+ratio: its smaller input makes FF slightly earlier and its weaker drive makes SS later, by -0.3
+and +5.6 ps on the global routes.
+
+The placement estimate reads the clock 30 to 60 ps early against the routed extraction, so the
+root is padded after global routing, by ``flow/1_2/clock_latency.tcl``. It tries one or two cells
+of six BUF sizes, HB1xp67 and HB2xp67 between the clock pin and every load of the clock pin, and
+keeps the chain whose larger miss at SS and at FF is smallest, or none. The routed tree still came
+out 2.3 to 4.7 ps later at SS and 2.4 to 4.1 ps later at FF than the global-route estimate in runs
+13 to 15, so the pad aims 4.7 and 4.1 ps below 1.1's arrival. The smallest pad adds 5 ps at FF or
+more, so the pad is a coarse step, and in run 16 none was needed. The pad delays the registers and
 every macro branch alike, and the port budgets count from the mean register arrival, so it moves
-no slack and no lead. A pad can only make the tree later, so a tree that comes out later than 1.1's
-stays so. Sign-off holds the mean register arrival within 5 ps of 1.1's at each corner as goals.
+no slack and no lead. Sign-off holds the mean register arrival within 5 ps of 1.1's at each corner
+as goals.
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +631,10 @@ the read data at the capture registers.
 
 A pair less than 10 ps inside its window at either corner tries the four sizes of its three branch
 cells (BUFx8 to BUFx24), and then each net further up the tree, up to the clock pin's own net, and
-keeps the first that brings it 10 ps inside. The margin keeps the macro inputs clear of the hold
+keeps the first that brings it 10 ps inside. Before it climbs to the clock pin's net, the pair's
+leaf buffer is split in two, one for each macro, and the sizes are tried again. Each leaf then
+drives one 25 fF clock pin instead of two, which gave the far pairs about 8 ps more lead at FF on
+the global routes. On the clock pin's net the branch cell stays a BUFx4 (Latency). The margin keeps the macro inputs clear of the hold
 repair's own 5 ps margin once the tree is routed. Moving one branch loads the nets that others tap, so the pairs are visited
 again until none moves. The hook stops with an error when a lead stays outside its window, and
 ``macro_windows.txt`` in the reports of the clock-tree stage gives the lead and window of each pair
@@ -645,8 +674,10 @@ The setup repairs before routing size cells for the setup that the placement and
 estimates give, and on the global routes of run 11 setup read 36 ps worse at SS than on the routed
 extraction. After the detailed route, ``flow/1_2/area_recovery.tcl`` sizes the cells off the
 critical paths down (``repair_timing -recover_power``) until setup is 10 ps, the routed repair's
-margin, routes the nets of the moved cells again, and the repair on the routed block then runs as
-in 1.0. The routed repair's own recovery round was tried first, and it undid itself, because it
+margin, and then repairs slew and load on the extracted wires with a 5% margin, because no repair
+after the hold repair on the global routes looks at them. In run 14 a delay cell in front of two
+macro inputs drove them at 320.3 ps at SS, over the kit's 320 ps. The nets of the moved cells are
+routed again, and the repair on the routed block then runs as in 1.0. The routed repair's own recovery round was tried first, and it undid itself, because it
 changes the wires of more nets than its rounds allow.
 
 Scan and routing
@@ -662,7 +693,8 @@ captured no later than it is launched. The 32 counter flops of 1.1 are stitched 
 the chains stay balanced within one flop, and the floorplan check holds a spread of one for 1.2.
 The chain order and lengths differ from 1.1's, and the integration notes state them.
 
-Global routing keeps the layer rules of 1.0, with signals on M2 to M7 and clocks on M4 to M7.
+Global routing keeps the layer rules of 1.0, with signals on M2 to M7 and clocks on M4 to M7, and
+puts the clock trunk on M6 and M7 (Latency).
 
 Targets and checks
 ~~~~~~~~~~~~~~~~~~

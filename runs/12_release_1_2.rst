@@ -1,29 +1,31 @@
 Release 1.2: the 1.1 function laid out anew
 ===========================================
 
-Runs: ``make final-1.2`` with 8 threads on this tree, thirteen times from the clock-tree stage on
+Runs: ``make final-1.2`` with 8 threads on this tree, sixteen times from the clock-tree stage on
 (the synthesis, floorplan and placement stayed the same from the first run), then ``signoff run
-signoff/cedar_emt_1_2.toml --record`` on the ninth and on the thirteenth block, and the project's own
-checks on them. Runs 12 and 13 changed only the global-route and detailed-route stages of run 11,
-which rebuilt the ninth block. The tree experiments listed under Tree attempts ran the clock-tree
-stage alone on the placed 1.0 or 1.2 block, and the latency probes under Latency attempts ran on
-the database of the clock-tree stage. Every figure below names the run that gave it.
+signoff/cedar_emt_1_2.toml --record`` on the ninth, the thirteenth and the sixteenth block, and the
+project's own checks on them. Runs 12 and 13 changed only the global-route and detailed-route stages
+of run 11, which rebuilt the ninth block. Runs 14 to 16 changed the clock-tree, global-route and
+detailed-route stages of run 13 for the latency, and each was signed off. The tree experiments
+listed under Tree attempts ran the clock-tree stage alone on the placed 1.0 or 1.2 block, and the
+latency probes under Latency attempts ran on the database of the clock-tree stage or on its global
+routes. Every figure below names the run that gave it.
 
 Results of the release run
 --------------------------
 
-The thirteenth run is the release. Its clock-tree stage is that of run 9, and so is its pair-skew
-report at that stage, before any hold repair:
+The sixteenth run is the release. Its clock groups are those of run 9, and its pair-skew report
+at the clock-tree stage, before any hold repair, is within one transfer of run 13's:
 
 .. code-block:: text
 
-   transfers 6066, skew median 4.9, 90th percentile 17.0, worst 39.1, over 8.0: 1414
+   transfers 6066, skew median 4.9, 90th percentile 16.9, worst 39.0, over 8.0: 1413
    skew up to  transfers
-          4    1859
-          8    4652
-         16    5382
-         32    6049
-   FAIL  1414 of 6066 zero-logic transfers have more than 8 ps of skew at FF, the worst 39.1 ps
+          4    1860
+          8    4653
+         16    5386
+         32    6050
+   FAIL  1413 of 6066 zero-logic transfers have more than 8 ps of skew at FF, the worst 39.0 ps
    Pair skew: over the bound, as the pending list states
 
 The same report on the 1.0 tree (``make check-pair-skew-bad``, on 1.0's post-tree database, where
@@ -37,15 +39,21 @@ The stages printed:
 
    Clock groups: 14302 groups, 4795 transfers joined, 121 transfer leaves and 59 others,
      159 gates with 2112 copies, 12055 registers in no transfer group
+   Macro clocks: 9 branches moved from the root's net to their own buffer on the clock pin's net
+   Macro clocks: north pair 0 split into a leaf buffer for each macro
+   Macro clocks: north pair 8 split into a leaf buffer for each macro
+   Macro clocks: south pair 8 split into a leaf buffer for each macro
    Macro clocks: every lead within its window at SS and FF
    Scan chains by clock branch: 180 leaves, 195 leaf groups over 16 chains, 29 unloaded buffers removed
-   Hold chains: 601 found, 411 cut to one delay cell with 437 cells removed, 190 kept
-   Latency: pad none, mean arrival 318.4 ps at SS and 195.5 ps at FF, 9.6 ps from the latency of 1.1
-   [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.
-   Hold recovery: 1386 hold cells with 10 ps to spare, 1122 taken out
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+   Clock trunk: 9 nets on M6 and M7
+   Hold chains: 772 found, 553 cut to one delay cell with 569 cells removed, 219 kept
+   Latency: pad none, mean arrival 310.9 ps at SS and 184.9 ps at FF, 3.1 ps from the aim
+   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+   Hold recovery: 1598 hold cells with 10 ps to spare, 1341 taken out
+   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
 
-The lines up to the latency pad are those of run 9; the last two are new in runs 12 and 13.
+The macro root, the split leaves and the trunk's layers are new in runs 14 to 16 (Latency runs,
+below). In run 13 the latency line read 318.4 ps at SS and 195.5 ps at FF.
 
 Hold cells by group (``make report-hold-groups``, the routed databases):
 
@@ -57,38 +65,45 @@ Hold cells by group (``make report-hold-groups``, the routed databases):
      - 1.1
      - 1.2, run 9
      - 1.2, run 12
-     - 1.2, run 13 (release)
+     - 1.2, run 13
+     - 1.2, run 16 (release)
    * - inputs
      - 312
      - 312
      - 173
      - 152
      - 153
+     - 142
    * - transfers
      - 2,194
      - 2,194
      - 916
      - 471
      - 444
+     - 467
    * - capture
      - 0
      - 0
      - 34
      - 0
      - 0
+     - 12
    * - SI
      - 303
      - 308
      - 187
      - 157
      - 185
+     - 176
    * - macro inputs
      - 863
      - 863
      - 996
      - 790
      - 804
+     - 678
    * - outputs
+     - 0
      - 0
      - 0
      - 0
@@ -100,17 +115,21 @@ Hold cells by group (``make report-hold-groups``, the routed databases):
      - 396
      - 127
      - 127
+     - 126
    * - total
      - 5,365
      - 5,370
      - 2,702
      - 1,697
      - 1,713
+     - 1,601
 
-Release 1.2 has 1,713 hold cells against the bound of 2,700, 32% of 1.0's. Each ``req_data`` and
-``req_valid`` input keeps one delay cell in front of its register. The macro inputs are the one
-group still above 1.0's: the window margin of 10 ps is measured on placement parasitics, and the
-routed macro branches read some leads shorter, so the repair pads those inputs to its own margin.
+Release 1.2 has 1,601 hold cells against the bound of 2,700, 30% of 1.0's. Each ``req_data`` and
+``req_valid`` input keeps one delay cell in front of its register. The macro inputs, 996 cells in
+run 9 and 804 in run 13, fell to 678, below 1.0's 863, because the split leaves give the far pairs
+longer leads. Longer leads leave the read data less hold at the capture registers, and 12 of them
+now take a cell, where run 13 had none. The window margin of 10 ps is measured on placement parasitics, and the routed macro
+branches read some leads shorter, so the repair still pads some macro inputs to its own margin.
 Chains of more than one cell remain where no single delay cell covers the chain's delay at FF.
 
 Sign-off figures are in the table at the end and in ``signoff.csv`` (rows ``cedar_emt_1_2``).
@@ -266,7 +285,26 @@ Failed runs
      - the same, with cells sized down for area on the routed block before the routed repair
      - 1,713
      - 3
-     - released; the latency band missed, see the open items
+     - released, then replaced by run 16; the latency band missed
+   * - 14
+     - the root's macro branches on a BUFx12 of their own on the clock pin's net, leaves split
+       before a pair climbs to that net, BUFx12 branch cells there, the trunk on M6 and M7, the
+       pad aimed below 1.1's latency by run 13's drift
+     - 1,669
+     - 11
+     - mean arrival 191.6 ps at FF, 0.7 ps over the band; a delay cell in front of two macro
+       inputs at 320.3 ps of slew at SS (limit 320)
+   * - 15
+     - BUFx4 branch cells on the clock pin's net, the pad aimed by run 14's drift, slew and load
+       repaired on the routed block
+     - 1,677
+     - 2
+     - mean arrival 306.3 ps at SS, 1.3 ps under the band
+   * - 16
+     - a BUFx12 root
+     - 1,601
+     - 4
+     - released; every sign-off goal met
 
 Run 10 aimed at the macro inputs, the one group that grew over 1.0. In run 9 the routed leads
 at FF (``make check-clocks``) came out 5 to 17 ps shorter than the placement estimates that the
@@ -403,8 +441,121 @@ the flow's derate raises. Every way of taking their load off the port net delays
 a buffer and takes their leads out of the window, and a lighter root gains 1 to 4 ps. The latency
 stays open with this cause.
 
-The global-route attempts ran the global-route stage alone on the tree of run 3 or run 6. Final
-overflow, after the repairs' incremental routes:
+A second set of probes read the global routes, whose estimate comes nearest the routed block.
+They ran on run 13 rebuilt from commit 883bc9e, whose clock-tree and global-route stages printed
+run 13's lines again. Each probe changed the clock-tree database, routed it globally as the stage
+does (its layer rules and 100 rounds, without the repairs) and read the mean arrival of every
+20th register and the leads of the three far pairs against their windows, as the macro clock
+hook reads them (without the flow's 1.20 derate on the macro branches). In run 13 the routed
+block came out 2.9 ps and 3.6 ps later than this estimate at SS and FF, so 1.1's band needs the
+estimate between 304.7 and 314.7 ps at SS and between 177.3 and 187.3 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe on the global routes
+     - Mean register arrival, SS / FF (ps)
+     - Tightest far pair at FF: lead, floor (ps)
+   * - the tree of run 13
+     - 318.4 / 195.5
+     - north 8: 52.9, 42.1
+   * - trunk nets (the tree builder's first three levels) on M6 and M7
+     - 316.2 / 193.9
+     - north 8: 44.6, 42.3
+   * - the far pairs' branch and repeater nets on M6 and M7
+     - 318.4 / 195.6
+     - north 0: 50.9, 44.5 (2 to 5 ps shorter leads)
+   * - the eight macro branches of the root net on a BUFx24 of their own on the port net
+     - 313.6 / 191.8
+     - north 8: 37.9, 42.0 (outside)
+   * - the same with a BUFx12, which has half the input capacitance
+     - 310.0 / 188.8
+     - north 8: 37.5, 41.6 (outside)
+   * - the BUFx12 and the trunk nets on M6 and M7
+     - 309.3 / 188.4
+     - north 8: 37.6, 41.4 (outside)
+   * - the same with the root and the port net's loads 14 um south, at the spine's edge
+     - 311.0 / 190.0
+     - north 8: 44.8, 41.4
+   * - the same with a BUFx12 root
+     - 314.9 / 188.1
+     - north 8: 41.4, 40.9
+
+Three more ran on placement estimates (311.5 / 191.1 ps for the tree of run 13). The tree
+builder's upper buffers at BUFx16f or BUFx24, with the root net's macro branches on a buffer of
+their own, gave 304.0 / 187.7 and 311.6 / 194.3 ps against 304.2 / 185.7 ps without, because
+their larger inputs load the nets above them. North pair 0's branch cells at BUFx24 in place of
+BUFx8 made the registers 3.2 / 2.6 ps later, from the larger input on the port net. A clock-tree
+stage run with the tree builder's sink clusters 40 um wide in place of 20 um gave 318.4 / 198.6 ps,
+because five macro branches then climbed to the port net, and 1,283 transfers over the pair-skew
+bound in place of 1,414.
+
+The best probe leaves the estimate at FF 1.1 ps above what the band allows and puts north pair 8
+outside its window. Every gain at the root or on the port net shortens the far pairs' leads by as
+much, and those pairs already hang on the earliest net the block has, so no change above the leaf
+drivers was found that brings the tree to 1.1's latency at FF with every lead in its window. None
+of these was taken into a run.
+
+Latency runs
+------------
+
+The probes above showed where the time goes: the clock pin's net, which the top's BUFx4 drives
+over 104 um, and the trunk on M4. Each gain at the root shortens the far pairs' leads by as much,
+so the leads have to be found elsewhere. A leaf buffer that drives both macros of a pair carries
+50 fF, and split into one leaf for each macro it gave the far pairs about 8 ps more lead at FF on
+the global routes, with nothing added to the pin's net. With that room, runs 14 to 16 took load off
+the pin's net and the root and put the trunk on M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global routes, SS / FF (ps)
+     - Sign-off, SS / TT / FF (ps)
+     - Drift, SS / FF (ps)
+   * - 13
+     - 318.4 / 195.5
+     - 321.3 / 242.2 / 199.1
+     - 2.9 / 3.6
+   * - 14
+     - 307.5 / 187.5
+     - 312.2 / 234.3 / 191.6
+     - 4.7 / 4.1
+   * - 15
+     - 304.0 / 184.3
+     - 306.3 / 229.3 / 186.7
+     - 2.3 / 2.4
+   * - 16
+     - 310.9 / 184.9
+     - 312.8 / 231.7 / 187.1
+     - 1.9 / 2.2
+   * - 1.1's band
+     -
+     - 307.6 to 317.6 / 225.5 to 235.5 / 180.9 to 190.9
+     -
+
+Run 14 missed at FF by 0.7 ps, and its sign-off failed electrical on one slew: a delay cell that
+the hold repair put in front of two macro inputs of north pair 7 drove them at 320.3 ps at SS.
+Nothing after the hold repair on the global routes looked at slew, so the routed block's area
+recovery now repairs slew and load with a 5% margin. Run 15 made the three branch cells on the
+pin's net BUFx4 (2 ps earlier at both corners on the global routes of run 14) and came out
+1.3 ps early at SS. A pad can't mend that: the smallest chain on run 15's global routes added
+5.3 ps at FF, which the band did not have. The tree's ratio of FF to SS was the trouble, 0.610
+against 1.1's 0.595, because more of its delay is wire. A BUFx12 in place of the BUFx24 root has
+half the input on the pin's net and a weaker drive, and it moved the estimate by +5.6 ps at SS and
+-0.3 ps at FF in the probes. Run 16 added it and landed inside the band at every corner, 0.2, 1.2
+and 1.2 ps above 1.1's arrival. Its leads at FF, in ``macro_windows.txt`` of the clock-tree stage,
+are 42.6 to 74.4 ps on placement parasitics, each at least 10 ps inside its window.
+
+Run 16 also changed the global route. The first route ends 40 edges over where run 13's ended 27,
+and after the repairs 4 edges stay one track over (3 in run 13, 2 in run 15), with no clock net
+among their nets: at x = 199.5 um beside the root and again 15 um further north, at x = 221.2 um
+6 um east of the macro root, and at x = 279.9 um, each with free tracks. IR drop at sign-off rose from 2.92% to 2.95%
+on VDD, with the new clock cells beside the root.
+
+The global-route attempts ran the global-route stage alone on the tree of run 3 or run 6, and the
+last one on the global routes of run 13 as rebuilt above. Final overflow, after the repairs'
+incremental routes:
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +574,9 @@ overflow, after the repairs' incremental routes:
      - 28, and 13 with the 120 um nets
    * - no non-default rule on the clock nets
      - 15
+   * - the 63 nets across the three overflowed edges of run 13 routed again by one more
+       incremental route, every other net held
+     - 3, on the same edges
 
 The overflowed edges of the release run, run 13 (``images/12_congestion.png``, drawn by ``make
 picture-1.2`` from the report of the stage's last incremental route), are three single tracks,
@@ -439,12 +593,11 @@ root buffer.
 Open items of the release
 -------------------------
 
-* the pair-skew bound: 1,414 of 6,066 zero-logic transfers over 8 ps (``signoff/pending``)
-* global route: 3 edges one track over in run 13, not 0 (``signoff/pending``)
-* the latency band, as sign-off's goals give it (below, and Latency attempts)
+* the pair-skew bound: 1,413 of 6,066 zero-logic transfers over 8 ps (``signoff/pending``)
+* global route: 4 edges one track over in run 16, not 0 (``signoff/pending``)
 
-The hold-cell bound (1,713 against at most 2,700) and the cell area (10,957 um2 against below
-11,248) are met from run 13 on.
+The hold-cell bound (1,601 against at most 2,700) and the cell area (10,984 um2 against below
+11,248) are met from run 13 on, and the latency band from run 16 on.
 
 Not checked here: the RVT launch flops of the plan, which were not tried.
 
@@ -533,3 +686,50 @@ minutes), and the checks and partial sign-off runs on the layout 21 minutes. CI 
 of d23f9f5, which adds only these records, ``make picture-1.2`` and its pictures, passed in 3,518 s
 (58 minutes 38 seconds) with nothing else running.
 
+
+Run 16 and the fourth clean make signoff
+----------------------------------------
+
+Runs 14 to 16 each had a whole sign-off run (Latency runs, above). Run 14 failed electrical on one
+slew, and run 15 came out 1.3 ps under the band at SS. ``signoff run signoff/cedar_emt_1_2.toml
+--record`` on the sixteenth block gave SIGNOFF PASS (28 passed), once the clock-arrival row had left
+``signoff/pending``, and wrote the ``cedar_emt_1_2`` rows of ``signoff.csv``. ``make signoff`` on a
+clean clone of commit 1c998d0 then ran 96 minutes (5,741 s) with 8 threads, the first 43 minutes
+beside CI, and ended with exit 0. 1.0 gave SIGNOFF PASS (28 passed), 1.1 SIGNOFF PASS (29 passed)
+and 1.2 SIGNOFF PASS (29 passed). Its 1.2 routed DEF is byte for byte that of run 16, and its
+sign-off printed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 257 s
+   PASS  clocks       10 of 10 items passed, 537 s
+   PASS  ir           2 of 2 items passed, 552 s
+   PASS  drc          3 of 3 items passed, 800 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS cedar_emt_1_2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Setup +26.3 / +166.1 / +214.3 ps and hold +10.4 / +15.3 / +8.6 ps at SS / TT / FF, shift setup
++3,630 ps at SS, mean register clock arrival 312.8 / 231.7 / 187.1 ps, port skew 25.7 ps
+(functional) and 34.2 ps (scan shift) at SS, clock skew 60.1 ps, clock slew at most 53.1 ps at TT,
+IR drop 2.95% VDD and 2.62% VSS, cell area 10,984 um2, 59,466 cells, SLVT 1.9%, power 290.9 mW.
+The project's checks that followed passed: the four-state run, the floorplan check with a spread
+of one, SLVT, bank groups, the clock report at SS and FF, scan shift through all 16 chains, the
+equivalence of the routed netlist after one reset tick, and the hand-off check against 1.0's
+abstract and pin order. The pair-skew check failed as listed. By group, power is 16.1 mW in the
+clock tree, 20.2 in flops, 10.1 in logic, 0.2 in hold cells and 244.4 in the macros. The control
+mutants stood at 14 of 20 by the design's own bench in each of the three releases (``tb/README.rst``).
+
+The clock report of that run gives routed macro leads of 57.1 to 134.0 ps at SS and 30.5 to
+85.2 ps at FF, with macro input hold slack of at least 83.0 and 16.6 ps, and the spread of the
+late clock arrival over the request and the result registers as 27.5 and 13.4 ps at SS and 17.5
+and 10.5 ps at FF. The worst bank group is way 1 group 3 (south 7 and 8), with 57 ps of setup
+into its mouth registers.
+
+``signoff run signoff/cedar_emt_1_2.toml --release`` on the same build gave SIGNOFF PASS (29
+passed), with 17 of 20 control mutants caught by the design's own bench (survivors 94, 95 and 103,
+four proved to change no output, 92 set aside). The rows left in ``signoff/pending`` are the
+project's own targets, which sign-off does not judge.
+
+CI on a clean clone of 1c998d0 passed in 2,575 s (42 minutes 55 seconds), beside the make signoff
+run.

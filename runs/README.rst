@@ -5,7 +5,7 @@ Each row is a run that decided something. Figures are at SS with 5% OCV. Records
 in this folder. ``signoff.csv`` is written by ``signoff run signoff/cedar_emt.toml --record`` on
 the block of ``08_outline_at_62``, by ``signoff run signoff/cedar_emt_eco.toml --record`` on
 the ECO block of ``10_eco_status`` (the rows named ``cedar_emt_eco``), and by ``signoff run
-signoff/cedar_emt_1_2.toml --record`` on run 13 of ``12_release_1_2`` (the rows named
+signoff/cedar_emt_1_2.toml --record`` on run 16 of ``12_release_1_2`` (the rows named
 ``cedar_emt_1_2``), and every later whole sign-off run of each holds its main figures to within 2%
 of them. Rows from ``10_eco_status``
 on are the release 1.1 ECO on the routed 1.0 block, whose overflow is that of 1.0, because the
@@ -206,7 +206,7 @@ incremental route adds none.
      - 3
      - 0
      - 11,358
-   * - ``12_release_1_2``, run 13 (release)
+   * - ``12_release_1_2``, run 13
      - GDS
      - +30.4 (sign-off)
      - 0
@@ -214,3 +214,27 @@ incremental route adds none.
      - 3
      - 0
      - 10,957
+   * - ``12_release_1_2``, run 14 (failed)
+     - GDS
+     - +65.9 (sign-off)
+     - 0
+     - +6.9 FF (sign-off)
+     - 11
+     - 0
+     - 10,980
+   * - ``12_release_1_2``, run 15 (failed)
+     - GDS
+     - +21.8 (sign-off)
+     - 0
+     - +8.0 FF (sign-off)
+     - 2
+     - 0
+     - 10,970
+   * - ``12_release_1_2``, run 16 (release)
+     - GDS
+     - +26.3 (sign-off)
+     - 0
+     - +8.6 FF (sign-off)
+     - 4
+     - 0
+     - 10,984
