@@ -47,29 +47,46 @@ def move_input(text, source, target):
     return text
 
 
-def move_pin(text, prefix, pin, other):
-    """Connect one pin of the first instance named prefix... to the net on that pin of other."""
+def instance_statements(text, wanted):
+    """The statements of the instances whose names wanted() accepts, by name."""
     statements = {}
     for statement in re.finditer(r"[^;]*;", text):
         words = statement.group(0).split(None, 2)
-        if len(words) != 3:
-            continue
-        name = plain(words[1])
-        if name == other or (name.startswith(prefix) and "first" not in statements):
-            statements["other" if name == other else "first"] = (name, statement)
-    if len(statements) != 2:
-        raise SystemExit(f"netlist_copy: no instance {prefix}... or {other}")
-    net = dict(PIN.findall(statements["other"][1].group(0))).get(pin)
+        if len(words) == 3 and wanted(plain(words[1])):
+            statements[plain(words[1])] = statement
+    return statements
+
+
+def pin_net(statement, name, pin):
+    """The net on one pin of an instance statement."""
+    net = dict(PIN.findall(statement.group(0))).get(pin)
     if net is None:
-        raise SystemExit(f"netlist_copy: {other} has no {pin}")
-    name, target = statements["first"]
+        raise SystemExit(f"netlist_copy: {name} has no {pin}")
+    return net
+
+
+def connect_pin(text, statement, name, pin, net):
+    """Connect one pin of an instance statement to net instead."""
     edited, count = re.subn(r"(\.%s\s*\()\s*(\\\S+\s|[^(){}\s]+)\s*\)" % pin,
                             lambda found: found.group(1) + net.strip() + " )",
-                            target.group(0), count=1)
+                            statement.group(0), count=1)
     if count != 1:
         raise SystemExit(f"netlist_copy: {name} has no {pin}")
+    return text[:statement.start()] + edited + text[statement.end():]
+
+
+def move_pin(text, prefix, pin, other):
+    """Connect one pin of the first instance named prefix... to the net on that pin of other."""
+    statements = instance_statements(text, lambda name: name == other or name.startswith(prefix))
+    starts = sorted((statement.start(), name) for name, statement in statements.items()
+                    if name != other)
+    if other not in statements or not starts:
+        raise SystemExit(f"netlist_copy: no instance {prefix}... or {other}")
+    name = starts[0][1]
+    net = pin_net(statements[other], other, pin)
+    text = connect_pin(text, statements[name], name, pin, net)
     print(f"netlist_copy: {name} {pin} on {plain(net)}")
-    return text[:target.start()] + edited + text[target.end():]
+    return text
 
 
 def bypass(text, order, chain, position):
@@ -87,25 +104,14 @@ def bypass(text, order, chain, position):
         raise SystemExit(f"netlist_copy: chain {chain} has no flop after position {position}")
     removed, following = flops[position], flops[position + 1]
 
-    statements = {}
-    for statement in re.finditer(r"[^;]*;", text):
-        words = statement.group(0).split(None, 2)
-        if len(words) == 3 and plain(words[1]) in (removed, following):
-            statements[plain(words[1])] = statement
+    statements = instance_statements(text, lambda name: name in (removed, following))
     if len(statements) != 2:
         raise SystemExit(f"netlist_copy: {removed} or {following} not found")
 
-    scan_input = dict(PIN.findall(statements[removed].group(0))).get("SI")
-    if scan_input is None:
-        raise SystemExit(f"netlist_copy: {removed} has no SI")
-    target = statements[following]
-    edited, count = re.subn(r"(\.SI\s*\()\s*(\\\S+\s|[^(){}\s]+)\s*\)",
-                            lambda found: found.group(1) + scan_input.strip() + " )",
-                            target.group(0), count=1)
-    if count != 1:
-        raise SystemExit(f"netlist_copy: {following} has no SI")
+    scan_input = pin_net(statements[removed], removed, "SI")
+    text = connect_pin(text, statements[following], following, "SI", scan_input)
     print(f"netlist_copy: chain {chain} skips {removed}")
-    return text[:target.start()] + edited + text[target.end():]
+    return text
 
 
 def main():
