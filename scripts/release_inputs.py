@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Record of the inputs of the release 1.0 and 1.1 builds, and the check of a tree against it."""
+"""Record of the inputs of a release's build and of the earlier releases' builds, and the check of a
+tree against it."""
 
 import argparse
 import hashlib
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
-# Inputs
+# Inputs of releases 1.0 and 1.1
 # A new file in these folders is a new input, because the builds copy, glob or scan them whole.
 FOLDERS = ["eco", "model", "rtl", "tb", "tests/cases"]
 
@@ -36,17 +38,59 @@ FILES = [
 ]
 
 # Make would read either makefile ahead of Makefile, and sign-off lets any check fail that a
-# pending list names. A pending list may stand if each of its rows is the project's own (a key
-# without a colon) or names a later release's configuration alone.
+# pending list names. Where a record found no pending list, one may stand if each of its rows is
+# the project's own (a key without a colon) or names a later configuration. Where it found one,
+# every row but those of later configurations is held, because the 1.2 clock-tree hook reads the
+# project's own rows as well.
 ABSENT = ["GNUmakefile", "makefile", "signoff/pending"]
 PENDING = "signoff/pending"
-LATER_NAMES = ["cedar_emt_1_2"]
 
 # The record check of sign-off reads only the rows of its own configuration.
 FIGURES = "runs/signoff.csv"
 FIGURE_NAMES = ["cedar_emt", "cedar_emt_eco"]
 
 TARGETS = ["final", "eco-layout", "eco-synth"]
+
+# Inputs that release 1.2 adds: its flow and hooks, and the scripts and checks of its sign-off
+FOLDERS_1_2 = ["flow/1_2"]
+
+FILES_1_2 = [
+    "flow/config_1_2.mk",
+    "release_1_2.mk",
+    "scripts/bank_groups.tcl",
+    "scripts/check_floorplan.tcl",
+    "scripts/clock_report.tcl",
+    "scripts/hold_groups.tcl",
+    "scripts/layout_checks.tcl",
+    "scripts/pair_skew.tcl",
+    "scripts/power_groups.tcl",
+    "scripts/slvt_share.py",
+    "signoff/cedar_emt_1_2.toml",
+    "tests/netlist_copy.py",
+    "tests/scan_chains.py",
+    "tests/scan_netlist.tcl",
+    "tests/scan_shift_tb.sv",
+    "tests/xcheck_tb.sv",
+    "tools/detail_route_1_2.tcl",
+    "tools/equivalence.yaml",
+    "tools/equivalence_1_2.mk",
+    "tools/equivalence_reset.yaml",
+    "tools/layout_1_2.mk",
+]
+
+TARGETS_1_2 = ["floorplan-1.2", "place-1.2", "cts-1.2", "grt-1.2", "route-1.2", "final-1.2",
+               "signoff-1.2", "checks-1.2", "equivalence-layout-1.2"]
+
+# Inputs of each record: folders, files, sign-off rows and recipes
+RELEASES = {
+    "1.1": (FOLDERS, FILES, FIGURE_NAMES, TARGETS),
+    "1.2": (FOLDERS + FOLDERS_1_2, FILES + FILES_1_2, FIGURE_NAMES + ["cedar_emt_1_2"],
+            TARGETS + TARGETS_1_2),
+}
+
+# Sign-off configurations in release order, to which each new release adds its own. The later ones
+# are those after the last configuration of a record's sign-off rows.
+CONFIGURATIONS = ["cedar_emt", "cedar_emt_eco", "cedar_emt_1_2", "cedar_emt_1_3"]
 
 SKIPPED = {"__pycache__"}
 
@@ -56,23 +100,45 @@ DOCUMENTS = ".rst"
 
 # Fields after the kind of each record line, and whether more may follow
 FIELDS = {"folder": (1, False), "file": (2, False), "absent": (1, False), "rows": (3, True),
-          "recipe": (2, False)}
+          "pending": (2, False), "recipe": (2, False)}
 
 
 class CannotCheck(Exception):
     pass
 
 
-def pending_rows(path):
-    """Rows of a pending list that could cover a check of release 1.0 or 1.1."""
-    found = []
-    for line in path.read_text().splitlines():
-        if not line.strip() or line.lstrip().startswith("#"):
-            continue
-        key = line.split()[0]
-        if ":" in key and key.split(":")[0] not in LATER_NAMES:
-            found.append(f"pending row {key} in {PENDING} may cover a check of release 1.0 or 1.1")
-    return found
+def later_names(names):
+    unknown = [name for name in names if name not in CONFIGURATIONS]
+    if unknown:
+        raise CannotCheck(f"{unknown[0]} is not a known sign-off configuration")
+    if not names:
+        raise CannotCheck("the record names no sign-off configuration")
+    return CONFIGURATIONS[max(CONFIGURATIONS.index(name) for name in names) + 1:]
+
+
+def configuration(key):
+    """Configuration that a pending row names, or None for a row of the whole project."""
+    if ":" in key:
+        return key.split(":")[0]
+    names = [name for name in CONFIGURATIONS if key == name or key.startswith(name + "_")]
+    return max(names, key=len, default=None)
+
+
+def pending_keys(path):
+    rows = [line for line in path.read_text().splitlines()
+            if line.strip() and not line.lstrip().startswith("#")]
+    return [(line.split()[0], line) for line in rows]
+
+
+def pending_rows(path, later):
+    """Rows of a pending list that could cover a check of the recorded releases."""
+    return [f"pending row {key} in {PENDING} may cover a check of the recorded releases"
+            for key, _ in pending_keys(path) if ":" in key and configuration(key) not in later]
+
+
+def held_pending(path, later):
+    rows = [line for key, line in pending_keys(path) if configuration(key) not in later]
+    return "".join(line + "\n" for line in rows)
 
 
 def sha256(data):
@@ -102,20 +168,43 @@ def figure_rows(path, names):
 # and MAKE is a fixed word, which also keeps the text the same whatever make was called as. STAGE
 # is left alone, so that the stage script and its arguments stay in the text. The environment is
 # emptied, so that THREADS, FLOW_HOME or a caller's MAKEFLAGS cannot change the recipes.
-def recipe(root, target):
+# Every target is taken as out of date (-B), because files that a tree has already built (the cell
+# models of the simulations) would otherwise drop their recipes from the text.
+MAKE_WORD = "true"
+SUB_MAKE_DEPTH = 6
+
+
+def dry_run(root, arguments, depth=0):
     make = shutil.which("make")
     if make is None:
         raise CannotCheck("make is not installed")
+    if depth > SUB_MAKE_DEPTH:
+        raise CannotCheck(f"make {' '.join(arguments)} is nested more than {SUB_MAKE_DEPTH} deep")
     run = subprocess.run(
-        [make, "-r", "-n", "--no-print-directory", target, "SHELL=/bin/true", "MAKE=true"],
+        [make, "-r", "-n", "-B", "--no-print-directory", *arguments, "SHELL=/bin/true",
+         f"MAKE={MAKE_WORD}"],
         cwd=root, env={"PATH": "/usr/bin:/bin", "LC_ALL": "C"},
         stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True)
     if run.returncode != 0 or not run.stdout.strip():
         detail = run.stderr.strip().splitlines()[-1:] or ["no output"]
-        raise CannotCheck(f"dry run of make {target} failed: {detail[0]}")
+        raise CannotCheck(f"dry run of make {' '.join(arguments)} failed: {detail[0]}")
 
+    # A line that starts with the MAKE word is a make of the project's own targets (checks-1.2 is
+    # little else), so its dry run follows the line. A make with options is left as text, because
+    # it may be the flow's.
+    text = ""
+    for line in re.split(r"(?<!\\)\n", run.stdout):
+        text += line + "\n"
+        if line.startswith(MAKE_WORD + " "):
+            words = shlex.split(line.replace("\\\n", " "))[1:]
+            if not any(word.startswith("-") for word in words):
+                text += dry_run(root, words, depth + 1)
+    return text.rstrip("\n") + "\n"
+
+
+def recipe(root, target):
     # Absolute paths of the tree stand for the tree itself, wherever it is checked out.
-    return re.sub(re.escape(str(root)) + r"(?![\w.-])", "<root>", run.stdout)
+    return re.sub(re.escape(str(root)) + r"(?![\w.-])", "<root>", dry_run(root, [target]))
 
 
 # Record
@@ -127,45 +216,62 @@ def git(root, *arguments):
     return run.stdout
 
 
-def write(root, record):
-    if git(root, "status", "--porcelain", "--untracked-files=no").strip():
-        raise CannotCheck(f"{root} has uncommitted changes")
-    commit = git(root, "rev-parse", "HEAD").strip()
-    tracked = set(git(root, "ls-files").splitlines())
+def git_blob(path):
+    data = path.read_bytes()
+    return hashlib.sha1(b"blob %d\0" % len(data) + data).hexdigest()
+
+
+# The tree is a checkout of the HEAD of the repository that the command runs in, or an archive of
+# it (git archive HEAD | tar -x -C DIR). Every committed file must be there unchanged, and files
+# that were never committed (build/) may be there too.
+def write(root, record, release):
+    folders, patterns, names, targets = RELEASES[release]
+    commit = git(Path.cwd(), "rev-parse", "HEAD").strip()
+    tracked = {}
+    for entry in filter(None, git(Path.cwd(), "ls-tree", "-r", "-z", commit).split("\0")):
+        meta, name = entry.split("\t", 1)
+        tracked[name] = meta.split()[2]
+    for name, blob in sorted(tracked.items()):
+        if not (root / name).is_file() or git_blob(root / name) != blob:
+            raise CannotCheck(f"{name} differs from commit {commit[:7]} in {root}")
 
     files = set()
-    for folder in FOLDERS:
+    for folder in folders:
         found = folder_files(root, folder)
         if not found:
             raise CannotCheck(f"no files in {folder}")
         files.update(found)
-    for pattern in FILES:
+    for pattern in patterns:
         found = [path.relative_to(root).as_posix() for path in root.glob(pattern) if path.is_file()]
         if not found:
             raise CannotCheck(f"nothing matches {pattern}")
         files.update(found)
-    absent = []
-    for name in ABSENT:
-        (files.add if (root / name).exists() else absent.append)(name)
-    untracked = sorted(files - tracked)
+    absent = [name for name in ABSENT if not (root / name).exists()]
+    files.update(name for name in ABSENT if name != PENDING and name not in absent)
+    untracked = sorted(files - set(tracked))
     if untracked:
         raise CannotCheck(f"{untracked[0]} is not committed")
 
-    lines = [f"# Generated by 'python3 scripts/release_inputs.py --write {record}' "
-             f"from a clean checkout of commit {commit}; do not edit."]
-    lines += [f"folder {folder}" for folder in FOLDERS]
+    command = f"python3 scripts/release_inputs.py --release {release} --write {record}"
+    lines = [f"# Generated by '{command}' from a clean checkout of commit {commit}; do not edit."]
+    lines += [f"folder {folder}" for folder in folders]
     lines += [f"file {sha256((root / name).read_bytes())} {name}" for name in sorted(files)]
     lines += [f"absent {name}" for name in absent]
-    text, rows = figure_rows(root / FIGURES, FIGURE_NAMES)
-    for name in FIGURE_NAMES:
+    text, rows = figure_rows(root / FIGURES, names)
+    for name in names:
         if not any(row.startswith(name + ",") for row in rows):
             raise CannotCheck(f"{FIGURES} has no rows of {name}")
-    lines.append(f"rows {sha256(text.encode())} {FIGURES} {' '.join(FIGURE_NAMES)}")
-    lines += [f"recipe {sha256(recipe(root, target).encode())} {target}" for target in TARGETS]
+    lines.append(f"rows {sha256(text.encode())} {FIGURES} {' '.join(names)}")
+    if PENDING not in absent:
+        if PENDING not in tracked:
+            raise CannotCheck(f"{PENDING} is not committed")
+        held = held_pending(root / PENDING, later_names(names))
+        lines.append(f"pending {sha256(held.encode())} {PENDING}")
+    lines += [f"recipe {sha256(recipe(root, target).encode())} {target}" for target in targets]
 
     Path(record).parent.mkdir(parents=True, exist_ok=True)
     Path(record).write_text("\n".join(lines) + "\n")
-    print(f"release inputs: {len(files)} files, {len(absent)} absent files and {len(TARGETS)} "
+    print(f"release inputs: {len(files)} files, {len(absent)} absent files and {len(targets)} "
           f"recipes of commit {commit[:7]} written to {record}")
 
 
@@ -192,6 +298,7 @@ def read_record(record):
 
 def check(root, record):
     commit, entries = read_record(record)
+    later = later_names([name for _, _, *names in entries["rows"] for name in names])
     differences = []
 
     recorded = {name for _, name in entries["file"]}
@@ -206,9 +313,15 @@ def check(root, record):
         differences += [f"added {name}" for name in found if name not in recorded]
     for (name,) in entries["absent"]:
         if name == PENDING and (root / name).is_file():
-            differences += pending_rows(root / name)
+            differences += pending_rows(root / name, later)
         elif (root / name).exists():
             differences.append(f"added {name}")
+    for digest, name in entries["pending"]:
+        if not (root / name).is_file():
+            differences.append(f"missing {name}")
+        elif sha256(held_pending(root / name, later).encode()) != digest:
+            others = f" rows other than those of {' '.join(later)}" if later else ""
+            differences.append(f"changed {name}{others}")
 
     for digest, name, *names in entries["rows"]:
         if not (root / name).is_file():
@@ -226,7 +339,7 @@ def check(root, record):
         count = f"{len(differences)} difference" + ("s" if len(differences) > 1 else "")
         print(f"release inputs: {count} from {record} (commit {commit[:7]})")
         return 1
-    figures = ", ".join(f"{name} rows" for _, name, *_ in entries["rows"])
+    figures = ", ".join(f"{name} rows" for _, name, *_ in entries["rows"] + entries["pending"])
     print(f"release inputs: {len(entries['file'])} files, {len(entries['absent'])} absent files, "
           f"{figures} and {len(entries['recipe'])} recipes match {record} (commit {commit[:7]})")
     return 0
@@ -240,6 +353,9 @@ def main():
     action.add_argument("--check", metavar="FILE", help="compare the tree with the record in FILE")
     action.add_argument("--show-recipe", metavar="TARGET",
                         help="print the recipe text that is hashed")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.1",
+                        help="release whose build inputs --write records along with the earlier "
+                             "releases' (default: 1.1, which holds 1.0)")
     arguments = parser.parse_args()
 
     root = Path(arguments.root).resolve()
@@ -247,7 +363,7 @@ def main():
         if not (root / "Makefile").is_file():
             raise CannotCheck(f"{root} has no Makefile")
         if arguments.write:
-            write(root, arguments.write)
+            write(root, arguments.write, arguments.release)
             return 0
         if arguments.show_recipe:
             print(recipe(root, arguments.show_recipe), end="")
