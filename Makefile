@@ -191,3 +191,4 @@ include eco.mk
 include release_1_2.mk
 include releases.mk
 include reports.mk
+include ir.mk
