@@ -101,10 +101,11 @@ picture: images
 
 # Hand-off views
 # These rules read a routed block and build none, so that a kept block can be handed off as it is
-# (HANDOFF_RESULTS=FOLDER). The views are those of release 1.2, and handoff-check also holds its
-# abstract and pin order to those of release 1.0 (handoff-1.0). Run 'make final-1.2' first,
-# 'make eco-layout' for 1.1 (handoff-1.1) or 'make final' for 1.0.
-HANDOFF_RESULTS ?= $(RESULTS_1_2)
+# (HANDOFF_RESULTS=FOLDER). The views are those of release 1.3, and handoff-check also holds its
+# abstract and pin order to those of release 1.0 (handoff-1.0). Run 'make final-1.3' first,
+# 'make final-1.2' for 1.2 (handoff-1.2), 'make eco-layout' for 1.1 (handoff-1.1) or 'make final'
+# for 1.0.
+HANDOFF_RESULTS ?= $(RESULTS_1_3)
 HANDOFF         ?= build/handoff
 HANDOFF_START   ?= build/handoff-1.0
 HANDOFF_ORDER   ?= $(HANDOFF_RESULTS)/scan_chains_cts.txt
@@ -142,13 +143,16 @@ handoff-check:
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_RESULTS)/6_final.def \
 	  $(if $(HANDOFF_START),--same-as $(HANDOFF_START))
 
-# Views of the 1.0 block, and of the 1.1 ECO block
-.PHONY: handoff-1.0 handoff-1.1
+# Views of the 1.0 block, of the 1.1 ECO block and of the 1.2 block
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.2
 handoff-1.0:
 	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS) HANDOFF=$(HANDOFF_START) HANDOFF_START=
 
 handoff-1.1:
 	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=build/handoff-1.1 HANDOFF_ORDER=$(ECO_ORDER)
+
+handoff-1.2:
+	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS_1_2) HANDOFF=build/handoff-1.2
 
 # Four damaged copies of the views must fail the check: one with a pin taken out of the abstract,
 # one whose fast view is the slow one, which is what a session with both corners loaded can write,
@@ -189,6 +193,7 @@ clean:
 include checks.mk
 include eco.mk
 include release_1_2.mk
+include release_1_3.mk
 include releases.mk
 include reports.mk
 include ir.mk

@@ -181,24 +181,24 @@ ci-function:
 	$(MAKE) eco-xcheck
 
 ci-layout:
-	$(MAKE) final-1.2
+	$(MAKE) final-1.3
 	$(MAKE) eco-equivalence
-	$(SIGNOFF) run $(CONFIG_1_2) --early $(RESULTS_1_2)/3_place.odb.def --out $(SIGNOFF_OUT)/ci-early
-	$(MAKE) check-floorplan CHECK_DEF=$(RESULTS_1_2)/3_place.odb.def CHECK_START=$(RESULTS_1_2)/2_floorplan.odb.def \
-	  CHECK_ORDER=$(RESULTS_1_2)/scan_chains.txt
-	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF_1_2) CHECK_START=$(RESULTS_1_2)/2_floorplan.odb.def \
-	  CHECK_ORDER=$(ORDER_1_2) CHAIN_SPREAD=1
-	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF_1_2) CHECK_TAG=_1_2
-	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF_1_2)
-	$(MAKE) check-clocks CLOCK_DEF=$(ROUTED_DEF_1_2) CLOCK_SPEF=$(RESULTS_1_2)/6_final.spef CHECK_TAG=_1_2
-	$(MAKE) check-pair-skew
-	$(MAKE) scan-shift SCAN_DEF=$(ROUTED_DEF_1_2) SCAN_ORDER=$(ORDER_1_2) SCAN_BUILD=$(SCAN_BUILD_1_2)
-	$(MAKE) equivalence-layout-1.2
-	$(SIGNOFF) run $(CONFIG_1_2) --only constrained,sdc,exceptions,macros,grid,routing,slack \
+	$(SIGNOFF) run $(CONFIG_1_3) --early $(RESULTS_1_3)/3_place.odb.def --out $(SIGNOFF_OUT)/ci-early
+	$(MAKE) check-floorplan CHECK_DEF=$(RESULTS_1_3)/3_place.odb.def CHECK_START=$(RESULTS_1_3)/2_floorplan.odb.def \
+	  CHECK_ORDER=$(RESULTS_1_3)/scan_chains.txt
+	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF_1_3) CHECK_START=$(RESULTS_1_3)/2_floorplan.odb.def \
+	  CHECK_ORDER=$(ORDER_1_3) CHAIN_SPREAD=1
+	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF_1_3) CHECK_TAG=_1_3
+	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF_1_3)
+	$(MAKE) check-clocks CLOCK_DEF=$(ROUTED_DEF_1_3) CLOCK_SPEF=$(RESULTS_1_3)/6_final.spef CHECK_TAG=_1_3
+	$(MAKE) check-pair-skew-1.3
+	$(MAKE) scan-shift SCAN_DEF=$(ROUTED_DEF_1_3) SCAN_ORDER=$(ORDER_1_3) SCAN_BUILD=$(SCAN_BUILD_1_3)
+	$(MAKE) equivalence-layout-1.3
+	$(SIGNOFF) run $(CONFIG_1_3) --only constrained,sdc,exceptions,macros,grid,routing,slack \
 	  --out $(SIGNOFF_OUT)/ci-layout
 
-# Sign-off from a clean checkout: every check of 1.0, of the release 1.1 ECO and of release 1.2,
-# each followed by the project's own checks and its hand-off views
+# Sign-off from a clean checkout: every check of 1.0, of the release 1.1 ECO and of releases 1.2 and
+# 1.3, each followed by the project's own checks and its hand-off views
 signoff:
 	$(MAKE) final
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/cedar_emt
@@ -211,4 +211,6 @@ signoff:
 	$(MAKE) eco-signoff
 	$(MAKE) handoff-1.1
 	$(MAKE) signoff-1.2
+	$(MAKE) handoff-1.2
+	$(MAKE) signoff-1.3
 	$(MAKE) handoff handoff-check
