@@ -38,3 +38,16 @@ cedar_emt_eco,setup_slack_ns,0.021552
 cedar_emt_eco,synth_cells,48250
 cedar_emt_eco,timed_endpoints,106188
 cedar_emt_eco,wire_length_um,1.63521e+06
+cedar_emt_1_3,bench_lookups_per_us,1312
+cedar_emt_1_3,cell_area_um2,10957.1
+cedar_emt_1_3,core_area_um2,15793.9
+cedar_emt_1_3,die_area_um2,88653.4
+cedar_emt_1_3,excepted_endpoints,0
+cedar_emt_1_3,exceptions,1
+cedar_emt_1_3,hold_slack_ns,0.006703
+cedar_emt_1_3,period_ns,0.7407
+cedar_emt_1_3,power_mw,290.985
+cedar_emt_1_3,setup_slack_ns,0.023789
+cedar_emt_1_3,synth_cells,48250
+cedar_emt_1_3,timed_endpoints,112368
+cedar_emt_1_3,wire_length_um,1.64205e+06
