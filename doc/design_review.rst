@@ -308,3 +308,61 @@ release 1.1. Outcomes on the 1.2 block are given in its run record, ``runs/12_re
        report (``make check-clocks``) gives another figure: the spread of the late clock arrival
        over the 129 request registers, and over the 129 result registers, at SS and FF (27.5 and
        13.4 ps at SS in 1.2), not the distance from the mean that sign-off bounds.
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (the block's share of the supply drop, on the 1.2 design) was reviewed
+before work against the 1.2 grid script, integration notes and run record. The split of 3% into
+16.8 and 4.2 mV held, as did the reading of the grid and the macro power of the workload. The
+findings S1 to S4 changed the plan as the fix column says. Outcomes are in the run record of 1.3,
+``runs/13_release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - S1
+     - The top's 4.2 mV "at the stripes": sign-off holds each M9 stripe ideal, but a stripe is
+       about 52 ohm end to end and draws about 0.1 mA per um. Fed at its two ends its middle sags
+       about 135 mV, and fed every 50 um each gap sags 7.8 mV, so 16.8 + 4.2 + 7.8 = 28.8 mV
+       (4.1%).
+     - high
+     - The top's share is the drop at every point of every stripe. The integration notes give
+       each stripe's current at each M8 crossing at the workload's power.
+     - ``make stripe-currents`` writes the table of the notes from the IR check's per-segment
+       currents, and ``make checks-1.3`` rebuilds it from the 1.3 sign-off run and compares.
+       Run 4: 17.0 to 23.0 mA per VDD stripe.
+   * - S2
+     - Straps added where the map marks the drop, at the clock root, cross 1.2's overflowed
+       edges (x 199.5 and 221.2 um). An M4 strap at every rail takes one of 5.6 tracks a row, and
+       an M5 column an M4 pad on every rail, so those edges go several tracks over, and a
+       congested root once detoured the root clock net to 950 um.
+     - high
+     - A strap is drawn only where 1.2's global route has spare tracks across it, and never in
+       the gcells of its overflowed edges; the added M8 straps take no track.
+     - ``make strap-tracks-1.3`` on 1.2's route guides, seen to fail on an overflowed gcell under
+       a strap (``make strap-tracks-bad``). Run 4: 2 to 11 tracks left at every added M7 strap,
+       none near an overflowed gcell, 4 edges over on 1.3's own global route (4 in 1.2), the
+       arrival band met, 1,506 hold cells.
+   * - S3
+     - If 1.0's worst point (17.7 mV) lay in the macro field, fixing the spine would leave every
+       attempt at 2.53% or above.
+     - high
+     - The macro grid changes wherever a macro-field node of 1.0 or 1.2 lies above 16.8 mV.
+     - ``make ir-map`` on 1.0 and 1.2: the worst macro-field node is 15.11 and 15.13 mV on VDD,
+       13.61 and 13.63 mV on VSS, so the macro grid stays. Run 4's worst point is a macro at
+       14.77 mV.
+   * - S4
+     - Three attempts that end at 2.7% while the notes still give the top a fixed 4.2 mV leave the
+       switch at 23.1 mV (3.3%).
+     - high
+     - While the 2.4% goal is open, the notes give the top 3% less the block's signed-off drop;
+       0.6% only once it is met.
+     - Integration notes against the 1.3 sign-off: 14.77 and 13.48 mV meet the goal, so the top
+       gets 0.6% (4.2 mV) on each rail.

@@ -742,3 +742,191 @@ CI runs the 1.2 flow through detailed routing and ``make check-release-inputs``,
 build inputs of 1.0 and 1.1 with their record (``scripts/release_inputs.py``) in a few seconds and
 is seen to fail on a changed input (``make check-release-inputs-bad``). 1.0 and 1.1 are rebuilt
 only in ``make signoff``.
+
+Release 1.3: the block's share of the supply drop
+-------------------------------------------------
+
+Release 1.3 is the 1.2 design laid out again with a stronger grid where the current is drawn. The
+RTL, synthesis, outline, pins, pin order, macro placement, M9 stripes and supply pins are those of
+1.2, and so are the placement and the clock tree. It is a flow variant of its own
+(``flow/1_3/``), and 1.0, 1.1 and 1.2 stay buildable and signed off, unchanged.
+
+Budget
+~~~~~~
+
+The specification allows 3% of static drop per rail, 21 mV at 0.70 V, from the switch's bumps to
+any cell. The block's drop adds to the top's, so the two are given fixed shares: the block takes at
+most 2.4% (16.8 mV) from its M9 stripes down, and the top 0.6% (4.2 mV) from its bumps to every
+point of the block's M9 stripes. The block's share is a sign-off goal of release 1.3.
+
+Sign-off holds each M9 stripe at one voltage over its whole length. A stripe is 1.6 um wide and
+207.6 um long at 0.401 ohm a square, which is 52 ohm end to end, and it draws about 21 mA
+(Cedar-EMT integration notes, Supply). Fed only at its two ends, its middle would sag by
+21 mA x 52 ohm / 8 = 137 mV, so the top must feed every stripe along its length, and its 4.2 mV
+hold at every point of a stripe. While the block's figure is above 2.4%, the top gets 3% less the
+block's signed-off drop on each rail instead.
+
+The drop of 1.0 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/ir_map.py`` (``make ir-map``) reads the IR check's per-pin voltages and per-segment
+currents of a sign-off run and draws the drop over the die (``runs/images/ir_1_0.png``,
+``ir_1_2.png`` and ``ir_1_3.png``). It rebuilds each node's drop from the segment currents and
+resistances, which agrees with the voltage file to 0.003 mV, and splits the worst path of each
+rail into the rails, the via stack from M2 to M5 and the straps of each layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, rail
+     - Worst drop
+     - Where
+     - Rails
+     - Vias M2 to M5
+     - M5
+     - M6
+     - M7
+     - M8
+   * - 1.0, VDD
+     - 17.70 mV
+     - clock leaf buffer at (84.7, 104.5) um
+     - 2.54
+     - 0.93
+     - 8.11
+     - 1.10
+     - 2.83
+     - 1.47
+   * - 1.0, VSS
+     - 16.49 mV
+     - clock leaf buffer at (84.1, 104.2) um
+     - 1.94
+     - 1.13
+     - 3.35
+     - 5.03
+     - 3.01
+     - 0.56
+   * - 1.2, VDD
+     - 20.62 mV
+     - result register at (426.2, 113.1) um
+     - 6.72
+     - 0.47
+     - 5.04
+     - 2.14
+     - 3.54
+     - 1.84
+   * - 1.2, VSS
+     - 18.37 mV
+     - gate copy beside ``clock_leaf_21`` at (71.6, 102.1) um
+     - 2.38
+     - 1.02
+     - 2.62
+     - 5.14
+     - 5.26
+     - 0.93
+
+The table gives mV, and the vias above M5 take the rest (0.5 to 1.3 mV). Every worst point lies in
+the spine rows. The worst macro-field node is 15.13 mV on VDD and 13.63 mV on VSS in 1.2 (15.11
+and 13.61 in 1.0), below 16.8 mV on both rails, so the macro grid stays as it is.
+
+1.2's VDD rose at the east edge. The result registers, their output buffers, the leaf driver
+``clock_leaf_179`` (BUFx8) and the eight buffers of the ungated result registers (BUFx6f) sit east
+of the last M9 stripe (x 418.4 um) and of the last M7 pair (x 412 to 414 um). Their current came
+over up to 14 um of M6 and, past the last M5 strap, along the rails, which took a third of the drop.
+1.2's VSS rose west of the clock root, where the probe records' leaf drivers and gate copies sit,
+and the M6 and M7 segments there, 21.6 um between crossings, took 10.4 mV.
+
+Grid
+~~~~
+
+Each addition copies a strap of the same rail to where the map asks for it, with its vias to the
+layers above and below (``flow/1_3/grid.tcl``).
+
+* Six M8 straps, a VDD and a VSS strap 10.8 um north of each of the three pairs that cross the
+  spine and its edges. M8 carries no signals, so they take no track. They halve the M7 segments
+  that feed the spine rows, from 21.6 to 10.8 um, and a segment's sag goes with the square of its
+  length.
+* One M7 pair beyond the last M9 stripe, 10.6 um east of the last M7 pair (x 422.7 to 424.4 um),
+  which cuts the M6 run to the east edge cells from 14 um to 3 um.
+* Two M7 pairs over the spine only (y 78.8 to 126.8 um), 10 and 9 um east of the M7 pairs at x 45
+  and 67 um. They cut the M6 segments west of the root from 21.6 um to 10 to 12.6 um.
+
+A strap on M7 takes 11 M7 tracks in each gcell column that it crosses. It is drawn only where
+1.2's global route leaves the tracks spare across its gcells and two gcells on each side, and
+never in the gcells of 1.2's overflowed edges (x 199.5, 221.2 and 279.9 um). ``make
+strap-tracks-1.3`` (``scripts/strap_tracks.py``) counts this on 1.2's route guides. The spare left
+is 5 and 11 tracks at the east pair, and 8 and 4 and 2 and 4 at the spine pairs. Midway between
+the pairs, 10.8 um east, the pair at x 77 um would leave -3 and the pair at x 99 um -17, and no
+offset from 3 to 18 um leaves any spare east of the pair at x 88 um, so that gap gets no strap.
+All added M7 straps take 0.5% of the die's M7 track length.
+
+The straps are joined after the clock tree, in the global-route stage's first hook. The placer
+reads the grid: built with the additions at the floorplan, two runs placed the design anew, one
+missing setup by 110 ps after routing and the other stopping at the macro window hook (run record
+of 1.3, attempts 1 and 2). Added before the global route, the placement and the clock tree stay
+those of 1.2 byte for byte, and the global route sees every strap.
+
+The layout tool's static IR analysis (``make ir-estimate-1.3``, ``scripts/ir_estimate.tcl``)
+judged each step before routing. Fed as sign-off feeds the grid and with the cell powers of the
+1.2 sign-off run, it agrees with sign-off within -0.3 to +1.8 mV on every standard cell of 1.0 and
+1.2 (+0.1 mV on average, +0.9 and +1.6 mV at 1.2's worst points). It reads the macros 2 to 7 mV
+high, so the macro field is judged by sign-off alone. On the routed 1.2 cells it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD, spine worst (estimate)
+     - VSS, spine worst (estimate)
+   * - 1.2
+     - 21.5 mV, east edge
+     - 20.0 mV, x 71.5 um
+   * - with the M8 straps
+     - 18.2 mV, east edge
+     - 16.8 mV, x 71.5 um
+   * - and the east M7 pair
+     - 17.0 mV, x 40 to 80 um
+     - 16.8 mV, x 71.5 um
+   * - and the two spine M7 pairs (1.3)
+     - 14.3 mV, x 80 to 120 um
+     - 13.1 mV, x 40 to 80 um
+
+Current of the clock cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between two M5 straps, 5.4 um apart, a cell's current runs along the M1 and M2 rails to the nearer
+via stack. The M2 rail is 18 nm wide at 0.832 ohm a square, 46 ohm/um. A rail piece beside a via
+that carries I gathers it from cells along up to 2.7 um, so it drops about I x 46 ohm/um x 2.7 um
+/ 2, 3.1 mV at 50 uA. The spine's via stacks lie at most 10.8 mV down on VDD and 10.0 mV on VSS
+with the 1.3 grid (run 4), so 50 uA on a rail piece keeps a cell near 14 mV, and 50 uA is the
+bound. The largest rail piece carries 35.1 uA in 1.0, 48.4 uA in 1.2 and 45.8 uA in 1.3, beside the
+BUFx12f macro branches at x 102 um, where 1.3's worst spine cell is at 13.25 mV
+(``make check-rail-current-1.3``, ``scripts/rail_current.py``).
+1.2's leaf drivers, gate copies and free buffers are sized by the loads they drive
+(``flow/1_2/cts.mk``) and stepped through four rows, so 1.3 keeps them where and as they are.
+
+Latency and macro windows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M7 straps change the global route of many nets, clock nets among them, and the register clock
+arrival came out 3.9 ps later at SS on the global routes than 1.2's, with no pad, and 314.6, 233.2
+and 188.2 ps at SS, TT and FF on the routed block. That is inside 1.1's band of 5 ps.
+
+The macro window hook of 1.2 reads the leads on placement parasitics, and 1.3's routed leads at FF
+are 3.5 to 14.4 ps shorter at 14 pairs and 1.7 to 10.2 ps longer at four (run record of 1.3). 1.3
+keeps 1.2's hook and tree, because any change there re-places and re-routes the block, whose
+latency band and windows took 1.2 sixteen runs to close, and the hold repair pads the macro inputs
+of the short pairs (591 cells).
+
+Targets and checks
+~~~~~~~~~~~~~~~~~~
+
+Every locked limit holds as in 1.2. ``signoff/cedar_emt_1_3.toml`` carries 1.2's goals (placed cells,
+cell area, arrival band) and adds at most 2.4 on sign-off's ``ir_drop_pct``. The pair-skew bound
+and a global route with no overflow stay targets and stay in ``signoff/pending`` while missed.
+``make checks-1.3`` runs the project's own checks on the routed block, as for 1.2, with the drop
+map, the rail current bound, the strap tracks and the stripe currents of the integration notes.
+
+CI runs the 1.3 flow through detailed routing, and ``make check-release-inputs`` compares the build
+inputs of 1.0, 1.1 and 1.2 with their records in a few seconds, seen to fail on a changed 1.0 input
+and on a changed 1.2 input (``make check-release-inputs-bad``). 1.0, 1.1 and 1.2 are rebuilt only
+in ``make signoff``.

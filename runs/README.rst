@@ -6,7 +6,8 @@ in this folder. ``signoff.csv`` is written by ``signoff run signoff/cedar_emt.to
 the block of ``08_outline_at_62``, by ``signoff run signoff/cedar_emt_eco.toml --record`` on
 the ECO block of ``10_eco_status`` (the rows named ``cedar_emt_eco``), and by ``signoff run
 signoff/cedar_emt_1_2.toml --record`` on run 16 of ``12_release_1_2`` (the rows named
-``cedar_emt_1_2``), and every later whole sign-off run of each holds its main figures to within 2%
+``cedar_emt_1_2``). The rows named ``cedar_emt_1_3`` were taken from the report of the whole
+sign-off run of run 4 of ``13_release_1_3``, figure for figure as ``--record`` writes them, and every later whole sign-off run of each holds its main figures to within 2%
 of them. Rows from ``10_eco_status``
 on are the release 1.1 ECO on the routed 1.0 block, whose overflow is that of 1.0, because the
 incremental route adds none.
@@ -238,3 +239,35 @@ incremental route adds none.
      - 4
      - 0
      - 10,984
+   * - ``13_release_1_3``, run 1 (stopped)
+     - detailed route
+     - -109.6 (routed repair's own extraction)
+     - -2,502
+     - +10.1 (routed repair)
+     - 10
+     - 0
+     - not signed off
+   * - ``13_release_1_3``, run 2 (stopped)
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - not signed off
+   * - ``13_release_1_3``, run 3 (failed)
+     - GDS
+     - +60.7 (sign-off)
+     - 0
+     - +8.5 FF (sign-off)
+     - 6
+     - 0
+     - 10,983
+   * - ``13_release_1_3``, run 4 (release)
+     - GDS
+     - +23.8 (sign-off)
+     - 0
+     - +6.7 FF (sign-off)
+     - 4
+     - 0
+     - 10,957
