@@ -7,42 +7,43 @@ results to the action stage on the east edge, exactly 28 cycles later (Cedar-EMT
 beat). These notes are for the switch top level, which places the block as a hard macro from the
 views below.
 
-These notes describe release 1.2. It has the function of release 1.1 (ECC event counts behind a
-STATUS beat, opcode 6), laid out anew from synthesis on the outline, pins, macro placement and
-power grid of 1.0, with its own clock tree, scan order and hold repair. Release 1.2 is signed
-off, and two of its own layout targets stay open (README, Status). Every figure here was read from
-two steps of one ``make signoff`` on a clean clone of commit 1c998d0, whose 1.2 block is the
-sixteenth of the run record "Release 1.2: the 1.1 function laid out anew"
-(``runs/12_release_1_2.rst``). The first is the whole sign-off run on that block, which gave
-SIGNOFF PASS. The second is ``make handoff`` and ``make handoff-check`` on the same block.
+These notes describe release 1.3, the 1.2 design (the function of release 1.1, laid out from
+synthesis on the outline, pins, macro placement and M9 stripes of 1.0) laid out again with added
+grid straps, so that the block's static drop stays within 2.4% per rail and the top gets 0.6%.
+Its placement, clock tree and scan order are those of 1.2. Release 1.3 is signed off, and two of
+its own layout targets stay open (README, Status). The figures here come from run 4 of the run
+record "Release 1.3: the block's share of the supply drop" (``runs/13_release_1_3.rst``): its whole
+sign-off run, and ``make handoff`` and ``make handoff-check`` on its block. The clean ``make
+signoff`` of the README rebuilt that block byte for byte.
 
-Changes from 1.1
+Changes from 1.2
 ----------------
 
-For the top, release 1.2 changes the timing views, the clock latency, the scan chain order and the
-IR-drop share, and nothing else.
+For the top, release 1.3 changes the timing views, the clock latency by 1 to 2 ps and the IR-drop
+share, and nothing else.
 
-* The function and the 28-cycle latency are those of 1.1.
+* The function and the 28-cycle latency are those of 1.1 and 1.2.
 * The outline, the pins and their order, the supply stripes and the abstract are those of 1.0.
   The hand-off check shows that ``cedar_emt.lef`` and ``pin_order.csv`` equal 1.0's line for line.
-* The timing models, netlist, SPEF and GDS are new. The mean register clock arrival is 312.8,
-  231.7 and 187.1 ps at SS, TT and FF, later than 1.1's by 0.2, 1.2 and 1.2 ps (Clock, below),
-  within the 5 ps that a top balanced to 1.1's arrival allows.
-* Each ``req_data`` and ``req_valid`` input now has one delay cell in front of its register. At
-  the pins the worst ``req_data`` bit needs 13.6 ps less hold and 12.6 ps more setup than in 1.1
-  at SS, and 3.2 ps less hold and 0.3 ps less setup at FF (Corners, below).
-* Every scan chain has a new order, taken by clock branch, and new lengths: chains 0 to 8 have
-  1,194 flops and chains 9 to 15 have 1,193. The order is ``scan_chains.txt`` in the views.
-* The block's own IR drop is 2.95% on VDD and 2.62% on VSS, so the top's share at the stripes is
-  smaller than in 1.1 (Supply, below).
+* The timing models, netlist, SPEF and GDS are new. The mean register clock arrival is 314.6,
+  233.2 and 188.2 ps at SS, TT and FF, later than 1.1's by 2.0, 2.7 and 2.3 ps and than 1.2's by
+  1.8, 1.5 and 1.1 ps (Clock, below), within the 5 ps that a top balanced to 1.1's arrival allows.
+* The scan chains and their order are those of 1.2 (``scan_chains.txt`` is the same file).
+* The block's own IR drop is 2.11% on VDD and 1.93% on VSS, within its 2.4%, so the top's share is
+  0.6% (4.2 mV) per rail at every point of every M9 stripe (Supply, below).
 
-The views of 1.0 and 1.1 are still built by ``make final handoff-1.0`` into
-``build/handoff-1.0/`` and by ``make eco-layout handoff-1.1`` into ``build/handoff-1.1/``.
+Against 1.1, release 1.2 gave each ``req_data`` and ``req_valid`` input one delay cell in front of
+its register and took the scan chains by clock branch (chains 0 to 8 have 1,194 flops and chains 9
+to 15 have 1,193). Both stay in 1.3.
+
+The views of 1.0, 1.1 and 1.2 are still built by ``make final handoff-1.0`` into
+``build/handoff-1.0/``, by ``make eco-layout handoff-1.1`` into ``build/handoff-1.1/`` and by
+``make final-1.2 handoff-1.2`` into ``build/handoff-1.2/``.
 
 Views
 -----
 
-``make final-1.2 handoff`` writes the views of the 1.2 block into ``build/handoff/``. To hand off a block that was kept
+``make final-1.3 handoff`` writes the views of the 1.3 block into ``build/handoff/``. To hand off a block that was kept
 elsewhere, give its results folder as ``HANDOFF_RESULTS=FOLDER``. The hand-off rules read that
 block and build nothing. ``make handoff-check`` then checks the views against the netlist and the
 routed DEF.
@@ -129,13 +130,27 @@ at x = 4.0 + 21.6 k um, for k = 0 to 19. The top must connect both nets to all 4
 Every stripe runs exactly from the south edge to the north edge (y = 0 to 207.63 um), and no
 shape of the block, in the layout or in the abstract, lies outside the outline.
 
-Sign-off's static IR check, with each net held ideal over its 20 stripes, gave a worst drop inside
-the block of 20.6 mV on VDD (2.95%) and 18.4 mV on VSS (2.62%) at TT and 0.70 V, for 290.9 mW in the
-workload test. The block was held to 3% per rail. The drop of the top's own grid up to the stripes
-adds to these figures, so of the 3% that the specification allows per rail, the top's grid may take
-0.05% on VDD (0.4 mV) and 0.38% on VSS (2.6 mV) at the stripes. That is less than 1.1 left
-(0.47% and 0.64%). The macros' power comes only from their view, so sign-off marks power and
-IR drop as estimates.
+Sign-off's static IR check holds each net at one voltage over the whole length of its 20 stripes.
+At TT and 0.70 V, for 291.0 mW in the workload test, it gave a worst drop inside the block of
+14.77 mV on VDD (2.11%) and 13.48 mV on VSS (1.93%), both at a macro of the field, and 13.25 and
+12.42 mV in the spine. The block holds its share of the specification's 3% per rail, 2.4%
+(16.8 mV).
+
+The top's share is therefore 0.6% (4.2 mV) per rail, from its bumps to every point of every M9
+stripe, not to the stripes' ends. A stripe is 1.6 um wide and 207.6 um long at 0.401 ohm a square,
+52 ohm end to end, and it takes about 21 mA, most of it at its M8 crossings. Fed only at its two
+ends, its middle would sag by about 137 mV, so the top must feed every stripe along its length,
+with a bump, a pad strap or a top-level strap at least every few M8 crossings. A release whose
+block misses 2.4% leaves the top 3% less the block's signed-off drop on each rail instead (1.2:
+0.05% on VDD and 0.38% on VSS).
+
+The macros' power comes only from their view, so sign-off marks power and IR drop as estimates.
+The companion page "Supply current of the M9 stripes" (``doc/integration_stripes.rst``, written by
+``make stripe-currents`` from the IR check's per-segment currents of the 1.3 sign-off run) gives,
+for each stripe, the current that it feeds into the block through its via array at each M8 strap
+of its rail, at the workload's power, so that the top can size its feed to them. A VDD stripe
+takes 17.0 to 23.0 mA and a VSS stripe 15.5 to 25.0 mA, and each rail 415.7 mA in all. The six M8 straps that release 1.3 adds over
+the spine (y 79.6 to 126.0 um) are among the crossings, so each stripe has 13 on each rail.
 
 Clock
 -----
@@ -153,21 +168,21 @@ mean arrival at the registers is the time from which the port budgets count.
      - Clock-tree delay in the model, min to max (ps)
      - Mean register arrival, sign-off (ps)
    * - SS
-     - 148.8 to 320.4
-     - 312.8
+     - 149.7 to 322.8
+     - 314.6
    * - TT
-     - 115.2 to 248.7
-     - 231.7
+     - 116.7 to 251.4
+     - 233.2
    * - FF
-     - 95.7 to 208.1
-     - 187.1
+     - 97.5 to 210.1
+     - 188.2
 
 Model figures are the first points of their tables (no slew at ``clk``), as ``make
 handoff-check`` prints them. The
-mean arrival of 1.1 was 312.6, 230.5 and 185.9 ps. The plan holds 1.2 within 5 ps of those, and
-1.2 lies within 1.2 ps at every corner. Sign-off's port skew, the farthest port register from the
-mean, is 25.7 ps in functional mode and 34.2 ps in scan shift at SS, against 34.4 and 37.7 ps in
-1.1.
+mean arrival of 1.1 was 312.6, 230.5 and 185.9 ps. The plan holds 1.2 and 1.3 within 5 ps of
+those, and 1.3 lies within 2.7 ps at every corner (1.2: 312.8, 231.7 and 187.1 ps). Sign-off's port
+skew, the farthest port register from the mean, is 26.6 ps in functional mode and 34.0 ps in scan
+shift at SS, against 25.7 and 34.2 ps in 1.2 and 34.4 and 37.7 ps in 1.1.
 
 The top should balance its tree so that the block's registers are clocked together with the
 registers that drive and capture its buses, which means driving ``clk`` early by about the mean
@@ -176,14 +191,14 @@ arrival above.
 Scan
 ~~~~
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In 1.2 each chain takes its
-flops by clock branch, so every order differs from 1.1's. Chains 0 to 8 have 1,194 flops and
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Since 1.2 each chain takes its
+flops by clock branch, so every order differs from 1.1's, and 1.3 keeps 1.2's order. Chains 0 to 8 have 1,194 flops and
 chains 9 to 15 have 1,193 (in 1.1, 1,191 to 1,203), and ``scan_chains.txt`` gives every order.
 ``scan_en`` is low in functional mode, where sign-off holds it at 0 by case analysis, and high in
 scan shift, where ``clk`` runs at 100 MHz. In scan shift ``scan_en`` is timed like any input, with
 4 ns of input delay, and its paths to the 19,224 SE pins of 1.0 had 4,378 ps of setup slack at SS
-and 69.7 ps of hold slack at FF at that block's sign-off. In 1.2 the whole shift mode has 3,630 ps of
-setup slack at SS and 8.6 ps of hold slack at FF. A chain shifts one bit per cycle, so a full load
+and 69.7 ps of hold slack at FF at that block's sign-off. In 1.3 the whole shift mode has 3,648 ps of
+setup slack at SS and 6.7 ps of hold slack at FF (1.2: 3,630 and 8.6 ps). A chain shifts one bit per cycle, so a full load
 takes 1,194 cycles.
 
 The timing models are of the functional mode alone. ``scan_en`` therefore has no arcs in them,
@@ -235,7 +250,7 @@ In other words, the top has 300 ps from the clock at its launching register to a
 Hold margin at the top
 ----------------------
 
-The block's worst hold slack at sign-off is 8.6 ps at FF (10.4 ps at SS). Its repairs keep a margin
+The block's worst hold slack at sign-off is 6.7 ps at FF (11.5 ps at SS). Its repairs keep a margin
 of 5 ps on the global routes and 10 ps on the routed block in their own view, and hold cells with
 more than 10 ps to spare were taken out again. Timed flat at the top, with the top's own clock tree
 and OCV on the shared part of it, the block's inner hold paths can read a few ps worse than alone,
@@ -258,19 +273,21 @@ loaded.
      - ``req_data`` setup, hold (ps)
    * - SS
      - 0.63 V, 100 C
-     - 351.0 to 411.5
-     - -51.1, 190.8
+     - 354.2 to 409.2
+     - -41.1, 191.1
    * - TT
      - 0.70 V, 25 C
-     - 262.4 to 303.5
-     - -59.8, 153.6
+     - 264.9 to 303.4
+     - -53.8, 153.5
    * - FF
      - 0.77 V, 0 C
-     - 212.1 to 243.6
-     - -62.3, 135.1
+     - 214.0 to 243.3
+     - -58.2, 134.9
 
-The views of 1.1, checked in the same ``make signoff``, give ``req_data`` setup and hold of -63.7
-and 204.4 ps at SS, -64.8 and 161.0 ps at TT and -62.0 and 138.3 ps at FF.
+The views of 1.2 give ``res_data`` clock to output of 351.0 to 411.5 ps at SS, 262.4 to 303.5 ps
+at TT and 212.1 to 243.6 ps at FF, and ``req_data`` setup and hold of -51.1 and 190.8, -59.8 and
+153.6, and -62.3 and 135.1 ps. Those of 1.1 give ``req_data`` setup and hold of -63.7 and 204.4 ps
+at SS, -64.8 and 161.0 ps at TT and -62.0 and 138.3 ps at FF.
 
 The clock-to-output columns give the earliest and the latest of the 128 bits, and setup and hold
 the worst bit, all at the first points of the tables (no slew at ``clk`` or at the data pin, and
