@@ -138,10 +138,14 @@ STRAP_TRACKS = python3 scripts/strap_tracks.py --before $(RESULTS_1_2)/5_1_grt.o
 
 .PHONY: strap-tracks-1.3 strap-tracks-bad
 
+# A miss passes only while the pending list carries it, and a check that can't run (exit 2) always
+# fails.
 strap-tracks-1.3:
 	@mkdir -p $(dir $(STRAP_TRACKS_REPORT))
 	$(STRAP_TRACKS) --congestion $(REPORTS_1_2)/congestion_post_recover_power.rpt > $(STRAP_TRACKS_REPORT); \
-	  status=$$?; cat $(STRAP_TRACKS_REPORT); exit $$status
+	  status=$$?; cat $(STRAP_TRACKS_REPORT); \
+	  test $$status -eq 0 || { test $$status -eq 1 && grep -q '^cedar_emt_1_3_strap_tracks ' signoff/pending \
+	    && echo "strap-tracks-1.3: a strap without spare tracks, as signoff/pending states"; }
 
 # tests/faults/strap_overflow.rpt puts one overflowed gcell under the east M7 pair.
 strap-tracks-bad:

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Runs: on a clean checkout of commit 07c125c (tagged ``v1.0``), ``make signoff`` with the default 8
+Runs: on a clean checkout of commit 07c125c, ``make signoff`` with the default 8
 threads, then ``signoff run signoff/cedar_emt.toml --release`` on the block that it built. CI
 (``.ci/run``) ran on another clean checkout of the same commit at the same time, with an empty
 HOME.
