@@ -347,9 +347,10 @@ findings S1 to S4 changed the plan as the fix column says. Outcomes are in the r
      - A strap is drawn only where 1.2's global route has spare tracks across it, and never in
        the gcells of its overflowed edges; the added M8 straps take no track.
      - ``make strap-tracks-1.3`` on 1.2's route guides, seen to fail on an overflowed gcell under
-       a strap (``make strap-tracks-bad``). Run 4: 2 to 11 tracks left at every added M7 strap,
-       none near an overflowed gcell, 4 edges over on 1.3's own global route (4 in 1.2), the
-       arrival band met, 1,506 hold cells.
+       a strap (``make strap-tracks-bad``). Run 4: 0 to 11 tracks left at five of the six added M7
+       straps, and 2 too few at the sixth (x 76.6 um), listed in ``signoff/pending``; none near an
+       overflowed gcell, 4 edges over on 1.3's own global route (4 in 1.2), the arrival band met,
+       1,506 hold cells.
    * - S3
      - If 1.0's worst point (17.7 mV) lay in the macro field, fixing the spine would leave every
        attempt at 2.53% or above.

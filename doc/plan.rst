@@ -850,14 +850,17 @@ layers above and below (``flow/1_3/grid.tcl``).
 * Two M7 pairs over the spine only (y 78.8 to 126.8 um), 10 and 9 um east of the M7 pairs at x 45
   and 67 um. They cut the M6 segments west of the root from 21.6 um to 10 to 12.6 um.
 
-A strap on M7 takes 11 M7 tracks in each gcell column that it crosses. It is drawn only where
-1.2's global route leaves the tracks spare across its gcells and two gcells on each side, and
+A strap on M7 takes 11 M7 tracks in each gcell column that it crosses. It is to be drawn only
+where 1.2's global route leaves the tracks spare across its gcells and two gcells on each side, and
 never in the gcells of 1.2's overflowed edges (x 199.5, 221.2 and 279.9 um). ``make
-strap-tracks-1.3`` (``scripts/strap_tracks.py``) counts this on 1.2's route guides. The spare left
-is 5 and 11 tracks at the east pair, and 8 and 4 and 2 and 4 at the spine pairs. Midway between
-the pairs, 10.8 um east, the pair at x 77 um would leave -3 and the pair at x 99 um -17, and no
-offset from 3 to 18 um leaves any spare east of the pair at x 88 um, so that gap gets no strap.
-All added M7 straps take 0.5% of the die's M7 track length.
+strap-tracks-1.3`` (``scripts/strap_tracks.py``) counts this on 1.2's route guides. The offsets of
+the spine pairs came from a scan of 3 to 18 um east of each M7 pair, which took those pairs
+0.216 um west of where they are. Counted at their true places, the east pair leaves 5 and 11 tracks
+spare, the pair 10 um east of x 45 um 1 and 3, and the pair 9 um east of x 67 um 0 and -2, so that
+one misses the rule by 2 tracks at y 88.6 um and is listed in ``signoff/pending``. At the true
+places, only 10.5 um east of x 67 um leaves spare tracks there (3 and 2), and no offset does east of
+x 88 um, which therefore gets no strap. The global route of 1.3 has no overflowed edge at any added
+strap. All added M7 straps take 0.48% of the die's M7 track length.
 
 The straps are joined after the clock tree, in the global-route stage's first hook. The placer
 reads the grid: built with the additions at the floorplan, two runs placed the design anew, one

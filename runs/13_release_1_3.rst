@@ -8,7 +8,8 @@ current (Cedar-EMT design plan, Release 1.3). Run 4 is the release: sign-off giv
 (2.11%) on VDD and 13.48 mV (1.93%) on VSS, both in the macro field, with every other goal met.
 
 Every run used 8 threads. Runs 1 and 2 were stopped before sign-off, run 3 was signed off and
-missed the latency band, and run 4 was signed off in full.
+missed the latency band, run 4 was signed off in full, and run 5, a correction of one strap of
+run 4, failed setup after routing.
 
 Drop map of 1.0 and 1.2
 -----------------------
@@ -67,7 +68,11 @@ Attempts
      - run 3 and two short M7 pairs over the spine west of the root, placed where 1.2's global
        route leaves M7 tracks spare (``make strap-tracks-1.3``); a third gap had none
      - Released. 4 edges over, routed repair at +11.8 ps. Sign-off passes every check but the
-       record, which had no 1.3 rows yet: 14.77 mV, arrival 314.6, 233.2 and 188.2 ps.
+       record, which had no 1.3 rows yet: 14.77 mV, arrival 314.6, 233.2 and 188.2 ps. The
+       spine pair 9 um east of x 67 um misses the strap-track rule by 2 tracks (below).
+   * - 5
+     - run 4 with that pair 10.5 um east of x 67 um, where 1.2's global route leaves spare tracks
+     - 5 edges over; the routed repair stopped at -130.5 ps of setup. Not signed off.
 
 The IR estimate of the layout tool (``make ir-estimate-1.3``) judged runs 3 and 4 on 1.2's
 routed cells before any routing: 17.0 and 16.8 mV with run 3's additions, 14.3 and 13.1 mV with run
@@ -77,9 +82,23 @@ estimate first read 13.6 mV, because cells added after the floorplan were not ye
 rails there; ``scripts/ir_estimate.tcl`` now joins them first, and then reads the routed figures.
 
 The strap scan behind run 4 tried offsets of 3 to 18 um east of each of the M7 pairs at x 45, 67
-and 88 um. Midway (10.8 um), the pair east of x 67 um would leave -3 tracks and the pair east of
-x 88 um -17. East of x 45 um, 10 um leaves 8 and 4 tracks; east of x 67 um only 9 um leaves any
-(2 and 4); east of x 88 um no offset does.
+and 88 um, and chose 10 um and 9 um. It placed those pairs 0.216 um west of where they are (VSS at
+x 44.712 um, where the strap lies at 44.928 um). ``make checks-1.3`` in the clean ``make
+signoff`` counted the straps as built, and the VDD strap 9 um east of x 67 um leaves 2 tracks too
+few at y 88.6 um:
+
+::
+
+  M7 VDD x 76.616-77.160 y 78.800-126.800: 170 gcells, 11 tracks (up to 7 in one gcell),
+    1.2 usage up to 6 (own spare down to -5), spare left -2 at y 88.635 (capacity 47 -> 25, usage 27)
+  FAIL: M7 VDD x 76.616-77.160 y 78.800-126.800: spare left -2 at y 88.635
+
+The scan again at the true places leaves spare tracks east of x 67 um only at 10.5 um (3 and 2),
+and none east of x 88 um. Run 5 moved that pair to 10.5 um. Its global route read the register
+clock 2.9 ps earlier at SS than run 4's and ended 5 edges over, but after detailed routing the
+routed repair stopped at -130.5 ps of setup (three rounds, the third undone), so run 5 was not
+signed off. The miss of run 4 stands in ``signoff/pending``; 1.3's own global route has no
+overflowed edge near that strap.
 
 Release figures
 ---------------
@@ -172,9 +191,31 @@ window: 30.3 to 85.3 ps at FF with at least 17.7 ps of macro input hold slack, a
 at SS. 1.3 keeps the hook and the tree of 1.2 (Cedar-EMT design plan, Release 1.3, Latency and
 macro windows), and the hold repair pads 591 macro inputs (678 in 1.2).
 
+Clean rebuild
+-------------
+
+``make signoff`` on a clean clone of commit ce51773 (107 minutes, 8 threads, the first 29 beside CI
+on another clean clone, which passed in 29 minutes 27 seconds) rebuilt run 4's routed DEF byte for
+byte and gave SIGNOFF PASS on 1.0 (29 passed), 1.1, 1.2 and 1.3 (30 passed each). It stopped at the
+strap-track check in ``make checks-1.3``; with that miss listed (commit 001823e), ``make checks-1.3
+handoff handoff-check`` in the same build passed in 12 minutes. ``signoff run
+signoff/cedar_emt_1_3.toml --release`` on that build gave SIGNOFF PASS (30 passed).
+
+::
+
+  SIGNOFF PASS cedar_emt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cedar_emt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS cedar_emt_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS cedar_emt_1_3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  no rail piece carries more than 50.0 uA
+  scan_shift: PASS, 16 chains over 2404 edges
+  handoff-check: PASS
+
 What was not done
 -----------------
 
 The clock cells were not moved or resized: the largest rail piece current stays under the plan's
-bound. The pair-skew bound and a global route with no overflow stay missed and listed in
-``signoff/pending``. The macro field's M6 was not strengthened.
+bound. The pair-skew bound, a global route with no overflow and the spare tracks at one spine strap
+stay missed and listed in ``signoff/pending``. The macro field's M6 was not strengthened. The
+hand-off views of 1.3 were checked on run 4's block and on the clean rebuild; the stripe-current
+page was compared with the clean rebuild's own by ``make checks-1.3``.

@@ -271,3 +271,11 @@ incremental route adds none.
      - 4
      - 0
      - 10,957
+   * - ``13_release_1_3``, run 5 (failed)
+     - detailed route
+     - -130.5 (routed repair's own extraction)
+     - -2,432
+     - +9.7 (routed repair)
+     - 5
+     - 0
+     - not signed off
