@@ -2,12 +2,10 @@
 """Largest currents on the M1 and M2 rails of a sign-off IR run, against a bound"""
 
 import argparse
-import csv
 import os
 import sys
 
-HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
-          "Node1 Y location", "Current"]
+from ir_grid import Def, InputError, read_currents
 
 
 def fail(message):
@@ -16,51 +14,12 @@ def fail(message):
 
 
 def rail_pieces(path):
-    if not os.path.isfile(path) or os.path.getsize(path) == 0:
-        fail("missing or empty file %s" % path)
-    with open(path, newline="") as handle:
-        text = handle.read()
-    if not text.endswith("\n"):
-        fail("%s is truncated: its last line has no newline" % path)
-    rows = csv.reader(text.splitlines())
-    if next(rows) != HEADER:
-        fail("%s does not have the header of a current file" % path)
-    pieces = []
-    for number, row in enumerate(rows, 2):
-        if len(row) != len(HEADER):
-            fail("%s line %d has %d fields" % (path, number, len(row)))
-        try:
-            current = float(row[6])
-            ends = [float(value) for value in (row[1], row[2], row[4], row[5])]
-        except ValueError:
-            fail("%s line %d does not parse" % (path, number))
-        if row[0] == row[3] and row[0] in ("M1", "M2"):
-            pieces.append((current, row[0], ends))
+    pieces = [(amperes, first[0], (first[1], first[2], second[1], second[2]))
+              for first, second, amperes in read_currents(path)
+              if first[0] == second[0] and first[0] in ("M1", "M2")]
     if not pieces:
-        fail("%s has no M1 or M2 rail piece" % path)
+        raise InputError("%s has no M1 or M2 rail piece" % path)
     return pieces
-
-
-# Instance locations from the DEF's COMPONENTS, for the cells beside the worst pieces
-def components(path):
-    if not os.path.isfile(path):
-        fail("missing DEF %s" % path)
-    cells = []
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside and line.lstrip().startswith("- "):
-                words = line.split()
-                if "(" in words:
-                    at = words.index("(")
-                    cells.append((words[1], words[2], float(words[at + 1]) / 1000, float(words[at + 2]) / 1000))
-    if not cells:
-        fail("no placed component in %s" % path)
-    return cells
 
 
 def main():
@@ -71,14 +30,24 @@ def main():
     parser.add_argument("--show", type=int, default=3)
     arguments = parser.parse_args()
 
-    cells = components(arguments.def_file)
+    try:
+        design = Def(arguments.def_file)
+        if not design.placements:
+            raise InputError("no placed component in %s" % arguments.def_file)
+        rails = {net: sorted(rail_pieces(os.path.join(arguments.ir, "%s.current.csv" % net)), reverse=True)
+                 for net in ("VDD", "VSS")}
+    except InputError as error:
+        fail(error)
+
+    # Locations in nm, as the current files give them
+    cells = [(name, design.masters[name], x, y) for name, (x, y, _) in design.placements.items()]
     over = 0
-    for net in ("VDD", "VSS"):
-        pieces = sorted(rail_pieces(os.path.join(arguments.ir, "%s.current.csv" % net)), reverse=True)
+    for net, pieces in rails.items():
         for current, layer, (x0, y0, x1, y1) in pieces[:arguments.show]:
             near = sorted(cells, key=lambda cell: (cell[2] - x0) ** 2 + (cell[3] - y0) ** 2)[:3]
             print("%s %s %.1f uA at (%.2f, %.2f), beside %s" % (
-                net, layer, current * 1e6, x0, y0, ", ".join("%s %s" % (name, master) for name, master, _, _ in near)))
+                net, layer, current * 1e6, x0 / 1000, y0 / 1000,
+                ", ".join("%s %s" % (name, master) for name, master, _, _ in near)))
         count = sum(1 for current, _, _ in pieces if current * 1e6 > arguments.bound)
         print("%s: %d of %d rail pieces above %.1f uA" % (net, count, len(pieces), arguments.bound))
         over += count
