@@ -84,8 +84,10 @@ foreach name {VDD VSS} {
 # current per um of the spine, and 1.2's worst VSS point (18.4 mV at x 71.6 um) took 5.1 mV in M6
 # straps and 5.3 mV in M7 straps. A pair over the spine and its M8 straps only (y 78.8 to 126.8 um)
 # in the gaps east of the pairs at x 45 and 67 um cuts those M6 segments from 21.6 to about 11 um.
-# Each sits where 1.2's global route leaves M7 tracks spare (strap-tracks-1.3): 10 um and 9 um east
-# of its pair. The gap east of x 88 um has none within 3 to 18 um of its pair, so it gets no strap.
+# They sit 10 um and 9 um east of their pairs, offsets taken from a scan of 1.2's global route that
+# placed those pairs 0.216 um west of where they are. Counted as built (strap-tracks-1.3), the second
+# pair is 2 tracks short of spare, which signoff/pending lists. The gap east of x 88 um has no spare
+# tracks within 3 to 18 um of its pair, so it gets no strap.
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   copy_straps $net M7 {44.0 46.5} {M6 M7} 10.0 0 {78.8 126.8}
