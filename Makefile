@@ -101,11 +101,12 @@ picture: images
 
 # Hand-off views
 # These rules read a routed block and build none, so that a kept block can be handed off as it is
-# (HANDOFF_RESULTS=FOLDER). The views are those of release 1.3, and handoff-check also holds its
-# abstract and pin order to those of release 1.0 (handoff-1.0). Run 'make final-1.3' first,
-# 'make final-1.2' for 1.2 (handoff-1.2), 'make eco-layout' for 1.1 (handoff-1.1) or 'make final'
-# for 1.0.
-HANDOFF_RESULTS ?= $(RESULTS_1_3)
+# (HANDOFF_RESULTS=FOLDER). The views are those of release 1.4, the 1.5 GHz grade, and handoff-check
+# also holds its abstract and pin order to those of release 1.0 (handoff-1.0). Run 'make final-1.4'
+# first, 'make final-1.3' for 1.3 (handoff-1.3), 'make final-1.2' for 1.2 (handoff-1.2), 'make
+# eco-layout' for 1.1 (handoff-1.1) or 'make final' for 1.0.
+HANDOFF_RESULTS ?= $(RESULTS_1_4)
+HANDOFF_SDC     ?= $(SDC_1_4)
 HANDOFF         ?= build/handoff
 HANDOFF_START   ?= build/handoff-1.0
 HANDOFF_ORDER   ?= $(HANDOFF_RESULTS)/scan_chains_cts.txt
@@ -125,12 +126,12 @@ handoff:
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/cedar_emt.v
 	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/cedar_emt.spef
 	cp $(HANDOFF_ORDER) $(HANDOFF)/scan_chains.txt
-	cp constraints/func.sdc $(HANDOFF)/cedar_emt.sdc
+	cp $(HANDOFF_SDC) $(HANDOFF)/cedar_emt.sdc
 	VIEW_FILE=$(HANDOFF)/cedar_emt.lef $(handoff_session) flow/handoff_abstract.tcl \
 	  > $(HANDOFF)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
 	PIN_ORDER_FILE=$(HANDOFF)/pin_order.csv $(handoff_session) flow/pin_order.tcl \
 	  > $(HANDOFF)/logs/pin_order.log 2>&1 || { tail -20 $(HANDOFF)/logs/pin_order.log; exit 1; }
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/timing_model.sdc
+	grep -v '^set_driving_cell' $(HANDOFF_SDC) > $(HANDOFF)/timing_model.sdc
 	! grep -q set_driving_cell $(HANDOFF)/timing_model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  env CORNER=$$corner VIEW_SDC=$(HANDOFF)/timing_model.sdc VIEW_FILE=$(HANDOFF)/cedar_emt_$$corner.lib \
@@ -143,16 +144,21 @@ handoff-check:
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_RESULTS)/6_final.def \
 	  $(if $(HANDOFF_START),--same-as $(HANDOFF_START))
 
-# Views of the 1.0 block, of the 1.1 ECO block and of the 1.2 block
-.PHONY: handoff-1.0 handoff-1.1 handoff-1.2
+# Views of the 1.0 block, of the 1.1 ECO block and of the 1.2 and 1.3 blocks, all at 1.35 GHz
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3
 handoff-1.0:
-	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS) HANDOFF=$(HANDOFF_START) HANDOFF_START=
+	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS) HANDOFF=$(HANDOFF_START) HANDOFF_START= \
+	  HANDOFF_SDC=constraints/func.sdc
 
 handoff-1.1:
-	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=build/handoff-1.1 HANDOFF_ORDER=$(ECO_ORDER)
+	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=build/handoff-1.1 HANDOFF_ORDER=$(ECO_ORDER) \
+	  HANDOFF_SDC=constraints/func.sdc
 
 handoff-1.2:
-	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS_1_2) HANDOFF=build/handoff-1.2
+	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS_1_2) HANDOFF=build/handoff-1.2 HANDOFF_SDC=constraints/func.sdc
+
+handoff-1.3:
+	$(MAKE) handoff handoff-check HANDOFF_RESULTS=$(RESULTS_1_3) HANDOFF=build/handoff-1.3 HANDOFF_SDC=constraints/func.sdc
 
 # Four damaged copies of the views must fail the check: one with a pin taken out of the abstract,
 # one whose fast view is the slow one, which is what a session with both corners loaded can write,
@@ -197,3 +203,4 @@ include release_1_3.mk
 include releases.mk
 include reports.mk
 include ir.mk
+include release_1_4.mk

@@ -151,12 +151,12 @@ check-faults:
 	@for fault in $(FAULTS); do FLOW_HOME=$(FLOW_HOME) python3 tests/faults/$$fault.py || exit 1; done
 
 # Continuous integration
-# The function checks run first, then the layout of release 1.2, the block's current
-# implementation. It goes through detailed routing, and sign-off then holds the routed block to its
-# constraints, macros, grid, wiring and slack; a miss fails unless signoff/pending lists it. The
-# builds of 1.0 and 1.1 run in make signoff alone, and CI proves instead that their inputs are
-# those of release 1.1. The pair-skew check's failing case runs on the 1.0 tree, so it is part of
-# make signoff too.
+# The function checks and the layout run on release 1.4, the block's current implementation. The
+# layout goes through detailed routing, and sign-off then holds the routed block to its constraints,
+# macros, grid, wiring and slack; a miss fails unless signoff/pending lists it. Releases 1.0 to 1.3
+# rebuild in make signoff alone, and CI proves instead that their inputs are those of their records.
+# The function checks of 1.0 and 1.1, and the pair-skew check's failing case on the 1.0 tree, are
+# part of make signoff too.
 SIGNOFF     ?= signoff
 CONFIG       = signoff/cedar_emt.toml
 SIGNOFF_OUT  = build/signoff
@@ -173,36 +173,35 @@ ci:
 	$(MAKE) ci-layout
 
 ci-function:
-	python3 model/make_vectors.py --check
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
-	$(MAKE) xcheck xcheck-bad
-	$(MAKE) eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-eco-function
-	$(MAKE) eco-xcheck
+	$(MAKE) sources-1.4
+	$(SIGNOFF) run $(CONFIG_1_4) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+	$(MAKE) xcheck-1.4
 
 ci-layout:
-	$(MAKE) final-1.3
-	$(MAKE) eco-equivalence
-	$(SIGNOFF) run $(CONFIG_1_3) --early $(RESULTS_1_3)/3_place.odb.def --out $(SIGNOFF_OUT)/ci-early
-	$(MAKE) check-floorplan CHECK_DEF=$(RESULTS_1_3)/3_place.odb.def CHECK_START=$(RESULTS_1_3)/2_floorplan.odb.def \
-	  CHECK_ORDER=$(RESULTS_1_3)/scan_chains.txt
-	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF_1_3) CHECK_START=$(RESULTS_1_3)/2_floorplan.odb.def \
-	  CHECK_ORDER=$(ORDER_1_3) CHAIN_SPREAD=1
-	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF_1_3) CHECK_TAG=_1_3
-	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF_1_3)
-	$(MAKE) check-clocks CLOCK_DEF=$(ROUTED_DEF_1_3) CLOCK_SPEF=$(RESULTS_1_3)/6_final.spef CHECK_TAG=_1_3
-	$(MAKE) check-pair-skew-1.3
-	$(MAKE) scan-shift SCAN_DEF=$(ROUTED_DEF_1_3) SCAN_ORDER=$(ORDER_1_3) SCAN_BUILD=$(SCAN_BUILD_1_3)
-	$(MAKE) equivalence-layout-1.3
-	$(SIGNOFF) run $(CONFIG_1_3) --only constrained,sdc,exceptions,macros,grid,routing,slack \
+	$(MAKE) final-1.4
+	$(MAKE) equivalence-1.4
+	$(SIGNOFF) run $(CONFIG_1_4) --early $(RESULTS_1_4)/3_place.odb.def --out $(SIGNOFF_OUT)/ci-early
+	$(MAKE) check-floorplan CHECK_DEF=$(RESULTS_1_4)/3_place.odb.def CHECK_START=$(RESULTS_1_4)/2_floorplan.odb.def \
+	  CHECK_ORDER=$(RESULTS_1_4)/scan_chains.txt
+	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF_1_4) CHECK_START=$(RESULTS_1_4)/2_floorplan.odb.def \
+	  CHECK_ORDER=$(ORDER_1_4) CHAIN_SPREAD=1
+	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF_1_4) CHECK_TAG=_1_4 SDC=$(SDC_1_4)
+	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF_1_4)
+	$(MAKE) check-clocks CLOCK_DEF=$(ROUTED_DEF_1_4) CLOCK_SPEF=$(RESULTS_1_4)/6_final.spef CHECK_TAG=_1_4 SDC=$(SDC_1_4)
+	$(MAKE) check-pair-skew-1.4
+	$(MAKE) scan-shift SCAN_DEF=$(ROUTED_DEF_1_4) SCAN_ORDER=$(ORDER_1_4) SCAN_BUILD=$(SCAN_BUILD_1_4)
+	$(MAKE) equivalence-layout-1.4
+	$(SIGNOFF) run $(CONFIG_1_4) --only constrained,sdc,exceptions,macros,grid,routing,slack \
 	  --out $(SIGNOFF_OUT)/ci-layout
 
-# Sign-off from a clean checkout: every check of 1.0, of the release 1.1 ECO and of releases 1.2 and
-# 1.3, each followed by the project's own checks and its hand-off views
+# Sign-off from a clean checkout: every check of 1.0, of the release 1.1 ECO and of releases 1.2 to
+# 1.4, each followed by the project's own checks and its hand-off views
 signoff:
+	$(MAKE) check-release-inputs check-release-inputs-bad
+	python3 model/make_vectors.py --check
 	$(MAKE) final
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/cedar_emt
-	$(MAKE) xcheck check-floorplan
+	$(MAKE) xcheck xcheck-bad check-floorplan
 	$(MAKE) check-slvt CHECK_SLVT=$(ROUTED_DEF)
 	$(MAKE) check-bank-groups CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/SS.spef
 	$(MAKE) check-clocks CLOCK_SPEF=$(SIGNOFF_OUT)/cedar_emt/parasitics/CORNER.spef
@@ -213,4 +212,6 @@ signoff:
 	$(MAKE) signoff-1.2
 	$(MAKE) handoff-1.2
 	$(MAKE) signoff-1.3
+	$(MAKE) handoff-1.3
+	$(MAKE) signoff-1.4
 	$(MAKE) handoff handoff-check
