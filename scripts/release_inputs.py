@@ -81,16 +81,40 @@ FILES_1_2 = [
 TARGETS_1_2 = ["floorplan-1.2", "place-1.2", "cts-1.2", "grt-1.2", "route-1.2", "final-1.2",
                "signoff-1.2", "checks-1.2", "equivalence-layout-1.2"]
 
+# Inputs that release 1.3 adds: its flow and grid, and the drop, strap and rail checks of its
+# sign-off with their failing cases
+FOLDERS_1_3 = ["flow/1_3", "tests/ir", "tests/faults/rail_current"]
+
+FILES_1_3 = [
+    "doc/integration_stripes.rst",
+    "ir.mk",
+    "release_1_3.mk",
+    "reports.mk",
+    "scripts/ir_estimate.tcl",
+    "scripts/ir_grid.py",
+    "scripts/ir_map.py",
+    "scripts/rail_current.py",
+    "scripts/strap_tracks.py",
+    "scripts/stripe_currents.py",
+    "signoff/cedar_emt_1_3.toml",
+    "tests/faults/strap_overflow.rpt",
+]
+
+TARGETS_1_3 = ["floorplan-1.3", "place-1.3", "cts-1.3", "grt-1.3", "route-1.3", "final-1.3",
+               "signoff-1.3", "checks-1.3", "equivalence-layout-1.3"]
+
 # Inputs of each record: folders, files, sign-off rows and recipes
 RELEASES = {
     "1.1": (FOLDERS, FILES, FIGURE_NAMES, TARGETS),
     "1.2": (FOLDERS + FOLDERS_1_2, FILES + FILES_1_2, FIGURE_NAMES + ["cedar_emt_1_2"],
             TARGETS + TARGETS_1_2),
+    "1.3": (FOLDERS + FOLDERS_1_2 + FOLDERS_1_3, FILES + FILES_1_2 + FILES_1_3,
+            FIGURE_NAMES + ["cedar_emt_1_2", "cedar_emt_1_3"], TARGETS + TARGETS_1_2 + TARGETS_1_3),
 }
 
 # Sign-off configurations in release order, to which each new release adds its own. The later ones
 # are those after the last configuration of a record's sign-off rows.
-CONFIGURATIONS = ["cedar_emt", "cedar_emt_eco", "cedar_emt_1_2", "cedar_emt_1_3"]
+CONFIGURATIONS = ["cedar_emt", "cedar_emt_eco", "cedar_emt_1_2", "cedar_emt_1_3", "cedar_emt_1_4"]
 
 SKIPPED = {"__pycache__"}
 
