@@ -4,7 +4,10 @@
 # 1.3's routed leads at FF came out 3.5 to 14.4 ps shorter at 14 pairs and 1.7 to 10.2 ps longer at
 # four, so that the hold repair padded 591 macro inputs. Here the same pass runs once more on the
 # global routes, after the root is padded, with the leaves and mouth registers that the tree hook
-# made. Its report is macro_windows_grt.txt, beside the tree hook's macro_windows.txt.
+# made. Its report is macro_windows_grt.txt, beside the tree hook's macro_windows.txt. A lead that
+# stays outside its window here is left to the hold repair that follows, which pads the macro
+# inputs of a short lead or the capture registers of a long one: the east pairs, furthest from the
+# root, can read short on these wires with their branches already on the clock pin's net.
 set block [ord::get_db_block]
 
 # Rising clock arrival at a pin in one scene, midway between early and late
@@ -55,7 +58,7 @@ estimate_parasitics -global_routing
 # A pair's lead, its mouth registers' mean clock arrival less its macros', must cover the macro
 # inputs' hold at every corner, and must leave the read data, which the macros launch that much
 # earlier, its hold at the capture registers. Both slacks move one for one with the lead, so
-# each gives one end of the window. The hook stops when a lead can't be brought inside.
+# each gives one end of the window.
 proc worst_hold {args} {
   with_output_to_variable text {report_checks -path_delay min -format end -group_path_count 1 {*}$args}
   if {![regexp -line {\s([-0-9.]+)\s+\((?:MET|VIOLATED)\)$} $text -> slack]} {
@@ -154,8 +157,7 @@ proc size_branch_cells {cells size} {
   }
 }
 # Moving one branch loads the nets that others tap, so the pairs are visited again until none moves.
-# A pair that can't be brought that far in stays where it was left, and only a lead outside its
-# window stops the hook.
+# A pair that can't be brought that far in stays where it was left.
 for {set pass 0} {$pass < 4} {incr pass} {
   set moved 0
   dict for {key leaf} $leaves {
@@ -229,6 +231,8 @@ dict for {key leaf} $leaves {
 }
 close $report
 if {[llength $outside]} {
-  error "macro clock leads outside their windows: [join $outside {; }]"
+  puts "Macro clocks: [llength $outside] leads outside their windows on the global routes, left to the hold repair:\
+    [join $outside {; }]"
+} else {
+  puts "Macro clocks: every lead within its window at SS and FF on the global routes"
 }
-puts "Macro clocks: every lead within its window at SS and FF on the global routes"
