@@ -2,12 +2,13 @@
 
 # The clock-tree hook of 1.2 brings every lead inside its window on placement parasitics, and
 # 1.3's routed leads at FF came out 3.5 to 14.4 ps shorter at 14 pairs and 1.7 to 10.2 ps longer at
-# four, so that the hold repair padded 591 macro inputs. Here the same pass runs once more on the
-# global routes, after the root is padded, with the leaves and mouth registers that the tree hook
-# made. Its report is macro_windows_grt.txt, beside the tree hook's macro_windows.txt. A lead that
-# stays outside its window here is left to the hold repair that follows, which pads the macro
-# inputs of a short lead or the capture registers of a long one: the east pairs, furthest from the
-# root, can read short on these wires with their branches already on the clock pin's net.
+# four, so that the hold repair padded 591 macro inputs. Here the same pass runs once more on a
+# first global route, ahead of the stage's hold repair, with the leaves and mouth registers that
+# the tree hook made. Its report is macro_windows_grt.txt, beside the tree hook's
+# macro_windows.txt. A lead that stays outside its window here is left to the hold repair, which
+# pads the macro inputs of a short lead or the capture registers of a long one: the east pairs,
+# furthest from the root, can read short on these wires with their branches already on the clock
+# pin's net.
 set block [ord::get_db_block]
 
 # Rising clock arrival at a pin in one scene, midway between early and late
