@@ -206,3 +206,13 @@ timing-ends-1.4:
 	    > build/checks/$${check}_ends_1_4.log 2>&1 || { tail -20 build/checks/$${check}_ends_1_4.log; exit 1; }; \
 	  head -1 build/checks/$${check}_ends_1_4.txt; \
 	done
+
+# The README's picture of the routed 1.4 block, a third of the drawn size, and the run record's map
+# of the global-route overflow that detailed routing starts from
+.PHONY: picture-1.4
+
+picture-1.4: final-1.4
+	IMAGE_DEF=$(ROUTED_DEF_1_4) IMAGE_FILE=$(FLOW_BUILD)/cedar_emt_1_4_route.png $(draw)
+	convert $(FLOW_BUILD)/cedar_emt_1_4_route.png -resize 746x doc/images/cedar_emt_1_4.png
+	python3 flow/congestion_image.py $(REPORTS_1_4)/congestion_post_recover_power.rpt \
+	  $(RESULTS_1_4)/4_cts.odb.def runs/images/14_congestion.png

@@ -79,9 +79,9 @@ foreach name {VDD VSS} {
 
 # Spine straps on M7
 # West of the clock root, as in 1.3, a pair over the spine and its M8 straps only (y 78.8 to
-# 126.8 um) goes east of each of the pairs at x 45 and 67 um. At 11 um, close to the middle of each
-# 21.6 um gap, the trial route leaves 7 and 10 M7 tracks spare at the first and 10 and 6 at the
-# second. The gap east of x 88 um has none at any offset from 3 to 18 um.
+# 126.8 um) goes east of each of the pairs at x 45 and 67 um, 11 um away, close to the middle of
+# each 21.6 um gap, where the trial route leaves M7 tracks spare. East of x 88 um no offset from 3
+# to 18 um does, so that gap gets no strap.
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   copy_straps $net M7 {44.0 46.5} {M6 M7} 11.0 0 {78.8 126.8}
@@ -90,7 +90,7 @@ foreach name {VDD VSS} {
 
 # East edge pair on M7
 # As in 1.3, each rail's last M7 strap is copied 10.6 um east, for the result registers east of the
-# last M9 stripe. The trial route leaves 7 and 11 tracks spare.
+# last M9 stripe.
 foreach name {VDD VSS} {
   copy_straps [$block findNet $name] M7 {411.9 414.1} {M6 M7} 10.6 0
 }
@@ -100,8 +100,8 @@ foreach name {VDD VSS} {
 # in M6 straps, and the macros draw 11% more at 1.5 GHz. The returns of the far groups take most
 # M6 tracks over the rows near the spine and round x 195 and 300 um. The pairs at y 33.4 and 44.2 um
 # (south) and 152.2 and 163.0 um (north) are the only ones whose copies 5.4 um away leave M6 tracks
-# spare along the whole row on the trial route (9 or more), so they alone are copied, with their
-# vias to M5 and M7.
+# spare along the whole row on the trial route, so they alone are copied, with their vias to M5
+# and M7.
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   foreach band {{33.0 34.0} {43.8 44.8} {151.8 152.8} {162.6 163.6}} {
