@@ -191,6 +191,58 @@ window: 30.3 to 85.3 ps at FF with at least 17.7 ps of macro input hold slack, a
 at SS. 1.3 keeps the hook and the tree of 1.2 (Cedar-EMT design plan, Release 1.3, Latency and
 macro windows), and the hold repair pads 591 macro inputs (678 in 1.2).
 
+Run 5 rebuilt: the path and the cause
+-------------------------------------
+
+Run 5's databases were kept from a copy of the 1.3 tree whose only change is the offset of that
+pair (10.5 um in ``flow/1_3/grid.tcl``), a one-off setting that 1.3's flow never took. Read with
+``scripts/timing_ends.tcl`` on its routed DEF and the flow's extraction at SS (1.35 GHz), 91 ends
+miss setup. The worst is the select flag of north pair 1 into the way 0 half stage, edge 6 to
+edge 7 of the return crossbar:
+
+::
+
+  -130.4  north[1].u_pair.select[1]$_DFF_P_/QN -> way_return[0].u_return.halves.half_stage[0].data_q[469]/D
+   -81.8  u_probe.way_slot[0].u_decoder.syndrome[5]/QN -> u_probe.read_data[37]/D
+   -54.8  u_probe.slot_match[2]/QN -> u_reorder.buffer[3].entry_q[108]/D
+
+The same path has +36.7 ps in run 4. Its seven cells are those of run 4 in size and place, but
+smaller and LVT in run 5 (SDFHx1 for SDFHx2, INVx1 and BUFx3 for SLVT INVx2 and BUFx4f, LVT
+OAI22xp5 and INVx2 for SLVT), and the OAI22xp5 now drives its 10.4 fF at 268 ps of slew. Those
+sizes are the work of the area recovery on the routed block (``flow/1_2/area_recovery.tcl``), not
+of the strap. Its ``extract_parasitics`` hands the timer nothing unless asked with ``-for_timing``,
+so ``repair_timing -recover_power`` that follows read wires estimated from placement (warning
+EST-0328 in the route logs of runs 4 and 5) and sized cells down against slack that the routed
+wires did not leave: 12,567 cells in run 4 and 11,536 in run 5. The routed setup at the start of the
+routed repair was -101.3 ps in run 4 and -133.5 ps in run 5. Run 4's three rounds sized the
+critical cells back up and ended at +11.8 ps, while run 5's first round reached -130.5 ps and the
+two after it were undone (RCX-0912), the wires being crowded around the crossbar (RCX-0936). Which of
+the two runs recovers is chance, because the recovery's sizes are not read on the wires that decide.
+
+The route stage of run 5 was rebuilt once, on its own global route, with the recovery reading the
+routed extraction (``-for_timing``; a one-off, at 7 threads). The recovery then sized 15,502 cells
+from +40.2 ps to +11.9 ps on the routed wires, setup read +7.1 ps after the block was routed again,
+and the routed repair ended at +11.0 ps of setup and +10.0 ps of hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage of run 5
+     - Routed setup before repair
+     - After the routed repair
+     - Hold after the repair
+   * - recovery on placement estimates (run 5)
+     - -133.5 ps
+     - -130.5 ps
+     - +9.7 ps
+   * - recovery on the routed extraction (rebuilt)
+     - +7.1 ps
+     - +11.0 ps
+     - +10.0 ps
+
+1.3's flow stays as it is, so that ``make`` still rebuilds run 4. Release 1.4's hook after the
+detailed route sizes cells on the routed extraction (``tools/detail_route_1_4.tcl``).
+
 Clean rebuild
 -------------
 
