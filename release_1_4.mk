@@ -152,6 +152,7 @@ checks-1.4:
 	$(MAKE) report-hold-groups HOLD_GROUPS_DB=$(RESULTS_1_4)/6_final.odb HOLD_GROUPS_SDC=$(SDC_1_4) \
 	  HOLD_GROUPS_REPORT=$(REPORTS_1_4)/hold_groups.txt
 	$(MAKE) report-power-groups POWER_DB=$(RESULTS_1_4)/6_final.odb POWER_SIGNOFF=$(SIGNOFF_1_4) POWER_SDC=$(SDC_1_4) \
+	  LIMITS=signoff/cedar_emt_1500mhz.limits.toml \
 	  POWER_REPORT=$(REPORTS_1_4)/power_groups.txt
 	$(MAKE) ir-map ir-map-bad IR_SIGNOFF=$(SIGNOFF_1_4) IR_DEF=$(ROUTED_DEF_1_4) IR_TAG=1_4
 	$(MAKE) check-rail-current-1.4 check-rail-current-bad

@@ -20,7 +20,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - 1.35 GHz (740.7 ps) in functional mode, 100 MHz in scan shift
+     - 1.35 GHz (740.7 ps) in functional mode, or 1.5 GHz (666.6 ps) in the 1.4 grade, 100 MHz in
+       scan shift
    * - ``rst_n``
      - in
      - 1
@@ -55,6 +56,12 @@ Ports
      - scan chain outputs, low until the chains are stitched
 
 All inputs are sampled on the rising edge of ``clk`` and all outputs change just after it.
+
+Release 1.4 is the same block in a 1.5 GHz grade, and nothing at the ports changed. The ports,
+their widths and pin order, the latency of 28 cycles, the edges of every access to the macros
+(way accesses at edge 5, overflow accesses at edge 13, read data at the compare by edge 10), the
+reset rules and the scan shift are those of release 1.1 in both grades, and everything below
+holds for both. Only the clock period differs.
 
 Timing of a beat
 ----------------
