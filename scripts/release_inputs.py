@@ -17,7 +17,9 @@ from pathlib import Path
 FOLDERS = ["eco", "model", "rtl", "tb", "tests/cases"]
 
 FILES = [
-    "constraints/*.sdc",
+    "constraints/eco_status.sdc",
+    "constraints/func.sdc",
+    "constraints/shift.sdc",
     "design.json",
     "doc/interface.rst",
     "flow/*.mk",
