@@ -62,7 +62,8 @@ cts-1.4: place-1.4
 grt-1.4: cts-1.4
 	$(call step_1_4,5_1_grt,$(RESULTS_1_4)/4_cts.odb $(RESULTS_1_4)/4_cts.sdc flow/route.mk flow/global_route.tcl \
 	  flow/global_route_final.tcl flow/1_2/route.mk flow/1_4/global_route.tcl flow/1_4/grid.tcl \
-	  flow/1_3/clock_root.tcl flow/1_2/global_route_final.tcl flow/1_2/clock_latency.tcl flow/1_4/macro_windows.tcl \
+	  flow/1_3/clock_root.tcl flow/1_4/global_route_final.tcl flow/1_2/global_route_final.tcl flow/1_2/clock_latency.tcl \
+	  flow/1_4/macro_windows.tcl \
 	  flow/macro_rows.tcl flow/1_2/hold_chains.tcl flow/1_2/hold_recovery.tcl)
 
 route-1.4: grt-1.4
@@ -86,7 +87,8 @@ grt-1.4-trial: cts-1.4
 	@mkdir -p $(RESULTS_1_4_TRIAL)
 	@$(STAGE) $(STAMPS_1_4)/5_1_grt_trial $(RESULTS_1_4_TRIAL)/5_1_grt.odb $(RESULTS_1_4)/4_cts.odb \
 	  $(RESULTS_1_4)/4_cts.sdc flow/route.mk flow/global_route.tcl flow/global_route_final.tcl flow/1_2/route.mk \
-	  flow/1_4/global_route.tcl flow/1_3/clock_root.tcl flow/1_2/global_route_final.tcl flow/1_2/clock_latency.tcl \
+	  flow/1_4/global_route.tcl flow/1_3/clock_root.tcl flow/1_4/global_route_final.tcl flow/1_2/global_route_final.tcl \
+	  flow/1_2/clock_latency.tcl \
 	  flow/1_4/macro_windows.tcl flow/macro_rows.tcl flow/1_2/hold_chains.tcl flow/1_2/hold_recovery.tcl $(FLOW_1_4) -- \
 	  'cp $(RESULTS_1_4)/4_cts.odb $(RESULTS_1_4)/4_cts.sdc $(RESULTS_1_4_TRIAL)/ && \
 	  $(ORFS_1_4) FLOW_VARIANT=1_4_trial GRID_ADDITIONS=0 do-5_1_grt && \

@@ -13,6 +13,7 @@ export PROJECT_DIR = $(PROJECT)
 include $(FLOW_DIR)/1_2/cts.mk
 include $(FLOW_DIR)/1_2/route.mk
 
-export FUNCTIONAL_SDC       = $(PROJECT)/constraints/func_1_4.sdc
-export POST_CTS_TCL         = $(FLOW_DIR)/1_4/cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/1_4/global_route.tcl
+export FUNCTIONAL_SDC        = $(PROJECT)/constraints/func_1_4.sdc
+export POST_CTS_TCL          = $(FLOW_DIR)/1_4/cts.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/1_4/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/1_4/global_route_final.tcl

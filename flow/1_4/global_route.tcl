@@ -8,13 +8,6 @@ if {![info exists ::env(GRID_ADDITIONS)] || $::env(GRID_ADDITIONS)} {
   source [file join $here grid.tcl]
 }
 
-# Macro windows on a first global route
-# The stage's repair pads hold on the global routes, so the leads are brought inside their windows
-# on those wires first, on a route of their own that the stage then makes again (10 s).
-global_route -congestion_iterations 100
-source [file join $here macro_windows.tcl]
-detailed_placement
-
 # Delay cells for the hold repair on global routes
 # The stage bars the cells of DONT_USE_CELLS again just before its repair, so the list is given as
 # names with the delay cells taken out. Without them the hold repair of the first route put 2,654
