@@ -367,3 +367,74 @@ findings S1 to S4 changed the plan as the fix column says. Outcomes are in the r
        0.6% only once it is met.
      - Integration notes against the 1.3 sign-off: 14.77 and 13.48 mV meet the goal, so the top
        gets 0.6% (4.2 mV) on each rail.
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (the 1.5 GHz grade of the 1.3 block) was reviewed before work against
+both limits files and the built 1.3 project. The stage budgets (493, 345 and 315 ps), the scaled
+limits (3.34 mW per macro, 1,323 lookups/us, 2.4% only tightening), the bench at 666.6 ps (about
+1,458 lookups/us), the port-skew bar, the macro windows (hold checks at both ends, so the period
+does not move them) and the drop estimate (14.77 mV x 1.11, about 16.4 mV) all recomputed. The
+findings T1 to T4 changed the plan as the fix column says. Outcomes are in the run record of 1.4,
+``runs/14_release_1_4.rst``, whose run 5 is the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - T1
+     - The bank-group access paths are one-cycle paths, and each loses 74.1 ps with the clock.
+       1.3's worst groups at SS, north 7 and 8 (+45 ps), south 7 and 8 (+47), south 5 and 6 (+59)
+       and south 0 and 1 (+80), become about -29, -27, -15 and +6 ps. Their worst part is the
+       fan-out into the mouth registers, wire across the spine, and the budget had only the macro
+       read.
+     - high
+     - Budget rows for the far groups, worked first: sized or SLVT repeaters on the stage A to B
+       nets, or the hash reduce moved into edge 1, with way access kept at edge 5. M6 straps
+       over the macro rows are judged by these groups' return slack too.
+     - Bank-group table at 1.5 GHz in every run record and the README, and sign-off setup at SS.
+       Run 5: +71, +69, +104 and +121 ps at SS on sign-off's
+       extraction, by cell choice alone; no RTL change.
+   * - T2
+     - ``rst_n`` keeps 40% of the period as input delay, so its path to the request valid
+       register (+24.7 ps at SS in 1.0) loses 0.6 x 74.1 = 44.5 ps, to about -20 ps. Registering it
+       breaks the first-cycle rules of reset, and the net starts where the halos bar buffers for
+       about 86 um.
+     - medium
+     - A budget row (378 ps). ``rst_n`` gets its own repeater branch, SLVT where needed, to the
+       request valid and result registers, apart from the bulk reset tree, checked at the first
+       placement.
+     - The first placement failed only on ``rst_n``: -48.5 ps into the ECC counters and -33.1 ps
+       into the result registers. The tree stage's repair built the branch (an SLVT input buffer
+       and SLVT inverters ahead of the result registers' reset gate). Run 5 at sign-off
+       extraction: +80.5 ps into the request valid register, +45.8 ps into
+       the result registers and +46.7 ps into the ECC counters. ``rst_n`` is not registered; the reset cases of the bench pass at
+       666.6 ps.
+   * - T3
+     - Strap tracks counted on 1.2's route are valid only for 1.2's placement. 1.4 places anew,
+       and 1.3's run 1, with grid additions at the floorplan, ended 10 edges over and -109.6 ps
+       after the routed repair, about -184 ps at 666.6 ps.
+     - medium
+     - A trial placement and global route of 1.4 on the floorplan's grid first; strap offsets
+       chosen and tracks counted on that route; straps joined before the global route.
+     - ``make grt-1.4-trial`` and ``make strap-tracks-1.4``: every added M6 and M7 strap leaves
+       4 to 20 tracks spare on the trial route and touches none of its overflowed gcells. Run 5:
+       7 edges over on its own global route (listed), +12.9 ps after the routed repair and
+       +25.7 ps at sign-off.
+   * - T4
+     - CI took 29.5 minutes in 1.3. A third function run and 1.4's own synthesis and equivalence
+       take it to 37 to 40.
+     - medium
+     - Function checks and the flow on 1.4 only in CI; 1.0 and 1.1 function checks in make
+       signoff, their inputs, and 1.3's, proven unchanged in seconds.
+     - CI time on a clean clone, in the README's Status. ``make check-release-inputs-bad`` fails the 1.3 record on
+       a changed 1.3 input.
+
+The plan's macro power row gave 120 mW, the added figure alone; sign-off adds it to each macro's
+Liberty power, about 272 mW at 1.5 GHz against 244.4 mW in 1.3. The row was corrected before work.

@@ -1,10 +1,10 @@
 Cedar-EMT integration notes
 ===========================
 
-Cedar-EMT is one flat ASAP7 block with one clock, ``clk`` at 740.7 ps (1.35 GHz), and 36
-fakeram_256x128 macros. The key builder drives its request bus on the west edge and it returns
-results to the action stage on the east edge, exactly 28 cycles later (Cedar-EMT interface, Timing of a
-beat). These notes are for the switch top level, which places the block as a hard macro from the
+Cedar-EMT is one flat ASAP7 block with one clock, ``clk`` at 740.7 ps (1.35 GHz) or, in the 1.4
+grade, 666.6 ps (1.5 GHz), and 36 fakeram_256x128 macros. The key builder drives its request bus
+on the west edge and it returns results to the action stage on the east edge, exactly 28 cycles
+later (Cedar-EMT interface, Timing of a beat). These notes are for the switch top level, which places the block as a hard macro from the
 views below.
 
 These notes describe release 1.3, the 1.2 design (the function of release 1.1, laid out from
@@ -15,6 +15,9 @@ its own layout targets stay open (README, Status). The figures here come from ru
 record "Release 1.3: the block's share of the supply drop" (``runs/13_release_1_3.rst``): its whole
 sign-off run, and ``make handoff`` and ``make handoff-check`` on its block. The clean ``make
 signoff`` of the README rebuilt that block byte for byte.
+
+Release 1.4 is the same block in a 1.5 GHz grade, with the same abstract. What differs for the top
+is in "The 1.5 GHz grade" below, and the rest of these notes holds for both grades.
 
 Changes from 1.2
 ----------------
@@ -39,6 +42,65 @@ to 15 have 1,193). Both stay in 1.3.
 The views of 1.0, 1.1 and 1.2 are still built by ``make final handoff-1.0`` into
 ``build/handoff-1.0/``, by ``make eco-layout handoff-1.1`` into ``build/handoff-1.1/`` and by
 ``make final-1.2 handoff-1.2`` into ``build/handoff-1.2/``.
+
+The 1.5 GHz grade
+-----------------
+
+Release 1.4 is the same block in a grade at 1.5 GHz (666.6 ps), for tops whose ingress pipelines
+run at that clock. Its function, its latency of 28 cycles, the outline, the pins and their order,
+the supply stripes and the abstract are those of 1.3, so one top floorplan takes either grade: the
+hand-off check shows that 1.4's ``cedar_emt.lef`` and ``pin_order.csv`` equal 1.0's line for line.
+The netlist, SPEF, GDS and timing views are the grade's own, and ``make final-1.4 handoff`` writes
+them into ``build/handoff/`` (``make final-1.3 handoff-1.3`` writes the 1.35 GHz views into
+``build/handoff-1.3/``). The figures below come from the 1.4 release run (run 5 of
+``runs/14_release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.35 GHz (1.3)
+     - 1.5 GHz (1.4)
+   * - clock period in functional mode
+     - 740.7 ps
+     - 666.6 ps
+   * - request input delay, result output delay, from the mean register arrival
+     - 300 ps, 330 ps
+     - 300 ps, 330 ps
+   * - ``rst_n``, ``scan_en`` and ``scan_in`` input delay, ``scan_out`` output delay (40%)
+     - 296.3 ps
+     - 266.6 ps
+   * - scan shift
+     - 100 MHz, 4,000 ps for every port
+     - the same
+   * - mean register clock arrival at SS, TT, FF (sign-off)
+     - 314.6, 233.2, 188.2 ps
+     - 316.2, 235.3, 190.4 ps
+   * - latency, request capture to result, at any corner
+     - 28 cycles, 20.74 ns
+     - 28 cycles, 18.66 ns
+   * - worst static drop inside the block, VDD and VSS
+     - 14.77 mV (2.11%), 13.48 mV (1.93%)
+     - 13.78 mV (1.97%), 12.88 mV (1.84%)
+   * - the top's share per rail, at every point of every M9 stripe
+     - 0.6% (4.2 mV)
+     - 0.6% (4.2 mV)
+   * - current of each M9 stripe at each M8 crossing
+     - ``doc/integration_stripes.rst``
+     - ``doc/integration_stripes_1_4.rst``
+
+The port budgets are the same in absolute time in both grades, because the key builder's launch
+and the channel to the action stage do not get faster with the clock, so at 1.5 GHz the top keeps
+300 ps from its launching register to a request pin and 330 ps from a result pin to its capturing
+register. Only the control ports, whose budget is a share of the period, get less. The block's
+drop at 3.34 mW per macro, the 1.35 GHz figure scaled by the clock, stays within its 2.4% per rail,
+so the top keeps 0.6% in this grade too. Each M9 stripe takes more current than at 1.35 GHz
+(19.5 to 25.7 mA a VDD stripe and 18.0 to 27.6 mA a VSS stripe, 464.0 mA a rail against 415.7 mA),
+and the companion page gives each stripe's current at each M8 crossing at the workload's power at
+1.5 GHz. The M8 straps of 1.4 are those of 1.3, so each stripe has the same 13 crossings on each
+rail. The timing models' clock-tree delays are 153.4 to 320.8 ps at SS, 119.7 to 250.0 ps at TT
+and 100.4 to 209.3 ps at FF (``make handoff-check``), and the block's worst hold slack at sign-off
+is 7.5 ps at FF.
 
 Views
 -----

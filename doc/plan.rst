@@ -933,3 +933,160 @@ CI runs the 1.3 flow through detailed routing, and ``make check-release-inputs``
 inputs of 1.0, 1.1 and 1.2 with their records in a few seconds, seen to fail on a changed 1.0 input
 and on a changed 1.2 input (``make check-release-inputs-bad``). 1.0, 1.1 and 1.2 are rebuilt only
 in ``make signoff``.
+
+Release 1.4: a 1.5 GHz grade
+----------------------------
+
+Release 1.4 is the 1.3 block at 1.5 GHz (666.6 ps), for switches whose ingress pipelines run at
+that clock, which gives 1.5 G lookups/s. The function is 1.1's, and the latency in cycles, the
+outline, pins, pin order, macros and macro placement are those of 1.3, so one top floorplan takes
+either grade. It has its own synthesis, placement, tree and route (``flow/1_4/``), and its limits are
+the grade's own (``signoff/cedar_emt_1500mhz.limits.toml``). 1.0 to 1.3 stay as they are.
+
+Budget at 666.6 ps
+~~~~~~~~~~~~~~~~~~
+
+The uncertainty, the derates and the port budgets in absolute time stay those of 1.35 GHz, because
+the key builder's launch and the channel to the action stage do not get faster with the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.35 GHz
+     - 1.5 GHz
+   * - logic and wire per stage, (period - 22 - 28 - 10) / 1.05 - 85
+     - about 560 ps
+     - about 493 ps
+   * - request input register, period - 300 - 22, less the flop's setup
+     - 419 ps
+     - 345 ps
+   * - result register clock to output and the wire to the pin, period - 330 - 22
+     - 389 ps
+     - 315 ps
+   * - ``rst_n`` to the request valid, result and status registers, 0.6 x period - 22
+     - 422 ps
+     - 378 ps
+   * - macro read, 240 ps with the derate, the return wire and the capture setup
+     - fits
+     - fits, about 100 ps to spare
+   * - each far bank group's access path, a chain of one-cycle paths
+     - the stage budget
+     - the stage budget; 1.3 had +45 to +80 ps at the four worst groups, 74 ps less is -29 to
+       +6 ps
+
+``rst_n`` keeps 40% of the period as input delay, as every control port does, so its paths lose
+0.6 x 74.1 = 44.5 ps with the clock. It can't be registered, because reset must clear the counters
+in its first cycle and a request in the first cycle after reset must be served.
+
+Paths at 666.6 ps
+~~~~~~~~~~~~~~~~~
+
+The 1.1 sources synthesized at 666.6 ps give 48,311 cells, 25 more than at 740.7 ps. Placed on
+1.3's floorplan with ideal clocks, the block fails setup at SS at 154 ends, all on ``rst_n``
+(``scripts/timing_ends.tcl`` on ``3_place.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Ends
+     - Worst at placement
+     - How it closed
+   * - reset into the ECC counters (1.1)
+     - ``u_status``
+     - 26
+     - -48.5 ps
+     - cells
+   * - reset into the result registers, edge 28
+     - ``u_result``
+     - 128
+     - -33.1 ps
+     - cells
+
+Every other stage meets with ideal clocks. Once the tree is built, the tree stage's setup repair
+starts from 1,310 failing ends, the worst the registered reset into 2,049 clock-gate copies at
+-1,096 ps, a net that has no buffers until that repair, and ends at +28.7 ps on placement
+parasitics with 3.7% SLVT cells. The repair gave ``rst_n`` a branch of its own, an SLVT input
+buffer and a chain of SLVT inverters ahead of the result registers' reset gate, apart from the
+registered reset's tree. No stage needed RTL work, so release 1.4 has no RTL patch of its own
+(``eco/`` holds the 1.1 patches, and ``PATCHES_1_4`` in ``release_1_4.mk`` would apply one).
+
+The bank groups close by cell choice as well. On the routed release block at 1.5 GHz the far
+groups read +71 ps (north 7 and 8), +69 ps (south 7 and 8), +104 ps (south 5 and 6) and +121 ps
+(south 0 and 1) at SS on sign-off's extraction, where the budget above foretold -29 to +6 ps from 1.3's slacks. The synthesis
+and repairs at 666.6 ps size the paths into the mouth registers for the shorter period, which
+1.3's, sized for 740.7 ps, were not. The worst setup paths of the block are now in the probe and
+the reorder buffer (+25.1 to +32.1 ps at SS), none on the fan-out or the return.
+
+Grid
+~~~~
+
+The grid additions are chosen on 1.4's own route, never on 1.2's. ``make grt-1.4-trial`` routes
+1.4's placement and tree globally on the floorplan's grid alone, in a flow variant of its own, and
+``make strap-tracks-1.4`` counts on that route the tracks that each added strap takes on M2 to M7,
+against the spare capacity across its gcells and two on each side, and keeps every strap clear of
+the route's overflowed gcells. The additions (``flow/1_4/grid.tcl``) join the grid before the global
+route, so that the placement and tree stay those of the trial.
+
+* The six M8 straps of 1.3 over the spine. M8 carries no signals.
+* The M7 pair of 1.3 beyond the last M9 stripe, 10.6 um east of the last pair.
+* Two M7 pairs over the spine only, 11 um east of the pairs at x 45 and 67 um, close to the middle
+  of each gap. A scan of 3 to 18 um on the trial route gave spare tracks at 11 um for both, and no
+  offset east of x 88 um.
+* M6 copies, 5.4 um away, of the straps at y 33.4 and 44.2 um over the south row and 152.2 and
+  163.0 um over the north row. The returns of the far groups take the M6 tracks over the rows near
+  the spine and round x 195 and 300 um, and these are the only copies that leave M6 tracks spare
+  along the whole row. 1.3's worst point was a macro with 6.7 mV of 14.8 mV in M6.
+
+The macro field took 14.77 mV at 3 mW per macro in 1.3, which would be about 16.4 mV at 3.34 mW.
+With the additions the worst point is 13.78 mV on VDD and 12.88 mV on VSS, both still at a macro,
+and the far groups keep +69 ps and more. Every added strap leaves 4 to 20 tracks spare on the
+trial route that ``make`` rebuilds.
+
+Clock and hold
+~~~~~~~~~~~~~~
+
+1.4 keeps the tree structure of 1.2 and its hooks: clock groups, leaf drivers and gate copies, the
+root padded toward 1.1's mean register arrival, the macro branches brought inside their windows on
+placement parasitics, scan chains by clock branch. The routed arrival is 316.2, 235.3 and 190.4 ps
+at SS, TT and FF, inside 1.1's band of 5 ps at each corner but near its top: the tree of 1.4 came
+out later than the pad's aim on the global routes (315.1 against 307.9 ps at SS), and a pad can only
+delay.
+
+The window hook of 1.2 reads placement parasitics. In 1.4 the leads and windows of every pair are
+read again at the end of the global-route stage, on the wires that detailed routing starts from
+(``flow/1_4/macro_windows.tcl``, report ``macro_windows_grt.txt``), and the run record sets them
+against the routed leads. Moving the branches on the global routes was tried twice: after the
+stage's hold repair (run 3) and ahead of it (run 4). Run 4 took the hold cells from 1,889 to 1,655
+and the macro-input ones from 1,075 to 830, but to bring the leads in it hung five branches on the
+clock pin's and the root's nets, which took the registers' clock 5.3 to 5.6 ps past 1.1's band at
+every corner. The release therefore reads the windows there and changes nothing, and the hold repair
+pads the short leads.
+
+The routed block's area recovery sizes cells down on the routed extraction, with
+``-for_timing``. The hook of 1.2 read placement estimates there, which was the cause of 1.3's run
+5 (run record of 1.3, Run 5 rebuilt).
+
+Targets and checks
+~~~~~~~~~~~~~~~~~~
+
+Every limit of the 1.5 GHz file holds, with setup and hold met in both modes at every corner.
+``signoff/cedar_emt_1_4.toml`` includes that file, holds ports, pins, pin order and outline
+against the routed 1.0 database, carries 1.1's arrival band as goals, and clocks every bench at
+666.6 ps (``design_1_4.json``). At most 2,700 hold cells, the pair-skew bound and a global route
+with no overflow are targets, listed in ``signoff/pending`` while missed. ``make checks-1.4`` runs
+the project's own checks on the routed block as for 1.3, at 1.5 GHz: floorplan, SLVT share,
+bank-group table, clock report with macro leads, pair skew, scan shift through all 16 chains,
+equivalence of the routed netlist with the 1.4 sources, hold cells and power by group, the drop
+map, the rail current bound, the strap tracks on the trial route, the worst paths and the stripe
+currents of the integration notes. The four-state run (``make xcheck-1.4``) takes the 1.4 sources;
+its bench is zero-delay and keeps its clock of 740.7 ps, because it is an input of 1.2 and 1.3.
+
+CI runs the function checks (lock, design, bench at 1.5 GHz, coverage, mutants, the four-state
+run) and the flow through detailed routing on 1.4 only, with the checks of the placed and routed
+block and sign-off's constraint, grid, routing and slack checks. ``make check-release-inputs``
+compares the build inputs of 1.0 to 1.3 with their records in a few seconds, seen to fail on a
+changed 1.0, 1.2 and 1.3 input (``make check-release-inputs-bad``). The function checks of 1.0
+and 1.1 and the rebuilds of 1.0 to 1.3 run in ``make signoff`` only.

@@ -7,8 +7,10 @@ the block of ``08_outline_at_62``, by ``signoff run signoff/cedar_emt_eco.toml -
 the ECO block of ``10_eco_status`` (the rows named ``cedar_emt_eco``), and by ``signoff run
 signoff/cedar_emt_1_2.toml --record`` on run 16 of ``12_release_1_2`` (the rows named
 ``cedar_emt_1_2``). The rows named ``cedar_emt_1_3`` were taken from the report of the whole
-sign-off run of run 4 of ``13_release_1_3``, figure for figure as ``--record`` writes them, and every later whole sign-off run of each holds its main figures to within 2%
-of them. Rows from ``10_eco_status``
+sign-off run of run 4 of ``13_release_1_3``, figure for figure as ``--record`` writes them, and
+the rows named ``cedar_emt_1_4`` are written by ``signoff run signoff/cedar_emt_1_4.toml --record``
+on run 5 of ``14_release_1_4``. Every later whole sign-off run of each holds its main figures to
+within 2% of them. Rows from ``10_eco_status``
 on are the release 1.1 ECO on the routed 1.0 block, whose overflow is that of 1.0, because the
 incremental route adds none.
 
@@ -279,3 +281,51 @@ incremental route adds none.
      - 5
      - 0
      - not signed off
+   * - ``13_release_1_3``, run 5 rebuilt (route stage only, area recovery on the routed extraction)
+     - detailed route
+     - +11.0 (routed repair's own extraction)
+     - 0
+     - +10.0 (routed repair)
+     - 5
+     - 0
+     - not signed off
+   * - ``14_release_1_4``, run 1 (trial route on the floorplan's grid)
+     - detailed route
+     - +26.3 (routed repair's own extraction), at 666.6 ps
+     - 0
+     - +10.1 (routed repair)
+     - 2
+     - 0
+     - not kept
+   * - ``14_release_1_4``, run 2
+     - GDS
+     - +25.7 (sign-off), at 666.6 ps
+     - 0
+     - +7.5 FF (sign-off)
+     - 7
+     - 0
+     - 11,362
+   * - ``14_release_1_4``, run 3 (stopped)
+     - detailed route
+     - +12.7 (routed repair's own extraction), at 666.6 ps
+     - 0
+     - +10.1 (routed repair)
+     - 10
+     - 0
+     - not kept
+   * - ``14_release_1_4``, run 4 (failed the arrival goals)
+     - GDS
+     - +19.4 (sign-off), at 666.6 ps
+     - 0
+     - +7.6 FF (sign-off)
+     - 7
+     - 0
+     - 10,924
+   * - ``14_release_1_4``, run 5 (release)
+     - GDS
+     - @R5SETUP@ (sign-off), at 666.6 ps
+     - 0
+     - @R5HOLD@ FF (sign-off)
+     - 7
+     - 0
+     - @R5AREA@

@@ -51,3 +51,16 @@ cedar_emt_1_3,setup_slack_ns,0.023789
 cedar_emt_1_3,synth_cells,48250
 cedar_emt_1_3,timed_endpoints,112368
 cedar_emt_1_3,wire_length_um,1.64205e+06
+cedar_emt_1_4,bench_lookups_per_us,1458
+cedar_emt_1_4,cell_area_um2,11362.3
+cedar_emt_1_4,core_area_um2,15793.9
+cedar_emt_1_4,die_area_um2,88653.4
+cedar_emt_1_4,excepted_endpoints,0
+cedar_emt_1_4,exceptions,1
+cedar_emt_1_4,hold_slack_ns,0.007486
+cedar_emt_1_4,period_ns,0.6666
+cedar_emt_1_4,power_mw,324.79
+cedar_emt_1_4,setup_slack_ns,0.025679
+cedar_emt_1_4,synth_cells,48275
+cedar_emt_1_4,timed_endpoints,112161
+cedar_emt_1_4,wire_length_um,1.63331e+06
