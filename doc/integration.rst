@@ -2,10 +2,10 @@ Cedar-EMT integration notes
 ===========================
 
 Cedar-EMT is one flat ASAP7 block with one clock, ``clk`` at 740.7 ps (1.35 GHz) or, in the 1.4
-grade, 666.6 ps (1.5 GHz), and 36 fakeram_256x128 macros. The key builder drives its request bus
-on the west edge and it returns results to the action stage on the east edge, exactly 28 cycles
-later (Cedar-EMT interface, Timing of a beat). These notes are for the switch top level, which places the block as a hard macro from the
-views below.
+grade, 666.6 ps (1.5 GHz), and 36 fakeram_256x128 macros. The key builder drives its request bus on
+the west edge and it returns results to the action stage on the east edge, exactly 28 cycles later
+(Cedar-EMT interface, Timing of a beat). These notes are for the switch top level, which places the
+block as a hard macro from the views below.
 
 These notes describe release 1.3, the 1.2 design (the function of release 1.1, laid out from
 synthesis on the outline, pins, macro placement and M9 stripes of 1.0) laid out again with added

@@ -1008,17 +1008,18 @@ The 1.1 sources synthesized at 666.6 ps give 48,311 cells, 25 more than at 740.7
 Every other stage meets with ideal clocks. Once the tree is built, the tree stage's setup repair
 starts from 1,310 failing ends, the worst the registered reset into 2,049 clock-gate copies at
 -1,096 ps, a net that has no buffers until that repair, and ends at +28.7 ps on placement
-parasitics with 3.7% SLVT cells. The repair gave ``rst_n`` a branch of its own, an SLVT input
+parasitics. The repair gave ``rst_n`` a branch of its own, an SLVT input
 buffer and a chain of SLVT inverters ahead of the result registers' reset gate, apart from the
 registered reset's tree. No stage needed RTL work, so release 1.4 has no RTL patch of its own
 (``eco/`` holds the 1.1 patches, and ``PATCHES_1_4`` in ``release_1_4.mk`` would apply one).
 
-The bank groups close by cell choice as well. On the routed release block at 1.5 GHz the far
-groups read +71 ps (north 7 and 8), +69 ps (south 7 and 8), +104 ps (south 5 and 6) and +121 ps
-(south 0 and 1) at SS on sign-off's extraction, where the budget above foretold -29 to +6 ps from 1.3's slacks. The synthesis
-and repairs at 666.6 ps size the paths into the mouth registers for the shorter period, which
-1.3's, sized for 740.7 ps, were not. The worst setup paths of the block are now in the probe and
-the reorder buffer (+25.1 to +32.1 ps at SS), none on the fan-out or the return.
+The bank groups close by cell choice as well. On the routed release block at 1.5 GHz the far groups
+read +71 ps (north 7 and 8), +69 ps (south 7 and 8), +104 ps (south 5 and 6) and +121 ps (south 0
+and 1) at SS on sign-off's extraction, where the budget above foretold -29 to +6 ps from 1.3's
+slacks. The synthesis and repairs at 666.6 ps size the paths into the mouth registers for the
+shorter period, which 1.3's, sized for 740.7 ps, were not. The worst setup paths of the block are
+now in the probe and the reorder buffer (+25.1 to +32.1 ps at SS), none on the fan-out or the
+return.
 
 Grid
 ~~~~

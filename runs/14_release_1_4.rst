@@ -1,10 +1,10 @@
 Release 1.4: the 1.5 GHz grade
 ==============================
 
-Release 1.4 is the 1.3 block at 666.6 ps, with the 1.1 function, the same outline, pins, macros
-and macro placement, synthesized and laid out anew in the flow variant ``1_4`` (Cedar-EMT design
-plan, Release 1.4). Run 5 is the release: sign-off gives SIGNOFF PASS (29 passed) at 1.5 GHz with +25.7 ps of
-setup at SS and +7.5 ps of hold at FF, 3.7% SLVT cells, and a static drop of 13.78 mV (1.97%) on
+Release 1.4 is the 1.3 block at 666.6 ps, with the 1.1 function, the same outline, pins, macros and
+macro placement, synthesized and laid out anew in the flow variant ``1_4`` (Cedar-EMT design plan,
+Release 1.4). Run 5 is the release: sign-off gives SIGNOFF PASS (29 passed) at 1.5 GHz with +25.7 ps
+of setup at SS and +7.5 ps of hold at FF, 3.7% SLVT cells, and a static drop of 13.78 mV (1.97%) on
 VDD and 12.88 mV (1.84%) on VSS against the block's 2.4%. No RTL change was needed.
 
 Every run used 8 threads and the same synthesis, placement and tree. Run 1 is the trial route on
@@ -71,8 +71,8 @@ Attempts
      - run 2's flow, with the windows read, not moved, at the end of the global-route stage
      - The same global route as run 2 (-44.3 ps, 7 edges over) and the same routed DEF and
        netlist, byte for byte; every lead inside its window at SS and FF on the final global routes.
-       Signed off in full: SIGNOFF PASS (29 passed), setup +25.7 ps at SS, hold +7.5 ps at FF, arrival 316.2 /
-       235.3 / 190.4 ps, 1,889 hold cells. The release.
+       Signed off in full: SIGNOFF PASS (29 passed), setup +25.7 ps at SS, hold +7.5 ps at FF,
+       arrival 316.2 / 235.3 / 190.4 ps, 1,889 hold cells. The release.
 
 Global route and routed setup
 -----------------------------
@@ -111,10 +111,10 @@ pads were joined and 1,499 nets were routed again round 17 overflowed edges, bef
 changed, so the estimate of that net's detour set the figure. Routed, the same ends have
 +30.9 ps and more at sign-off.
 
-The routed block's area recovery sizes cells on the routed extraction (``tools/detail_route_1_4.tcl``).
-In 1.3 it read placement estimates, which left run 4 of 1.3 at -101.3 ps and run 5 at -133.5 ps
-before their routed repairs (run record of 1.3, Run 5 rebuilt). Here the routed setup before the
-repair lies between +7.1 and +26.3 ps in every run.
+The routed block's area recovery sizes cells on the routed extraction
+(``tools/detail_route_1_4.tcl``). In 1.3 it read placement estimates, which left run 4 of 1.3 at
+-101.3 ps and run 5 at -133.5 ps before their routed repairs (run record of 1.3, Run 5 rebuilt).
+Here the routed setup before the repair lies between +7.1 and +26.3 ps in every run.
 
 Macro windows on three kinds of wire
 ------------------------------------
@@ -296,6 +296,23 @@ cells (144 / 360 / 8 / 157 / 1,075 / 145 = 1,889), power by group, the drop map,
 bound (43.8 uA at most), the strap tracks on the trial route (4 to 20 spare), the worst paths,
 the stripe currents and the hand-off check against 1.0's abstract and pin order. The four-state
 run of the 1.4 sources ran on run 2's build of the same sources.
+
+The five worst setup paths at SS and hold paths at FF, ``make timing-ends-1.4`` on sign-off's
+extraction (no setup end below +10 ps; 45 hold ends below +10 ps, the worst +7.4 ps):
+
+::
+
+  Setup at SS    slack  unit       start -> end
+                 25.1  u_probe    u_probe.way_slot[4].u_decoder.syndrome[5] -> u_probe.read_data[75]
+                 28.7  u_probe    u_probe.way_slot[4].u_decoder.syndrome[5] -> u_probe.read_data[72]
+                 29.6  u_probe    u_probe.record[9].key_q[34] -> u_probe.slot_match[6]
+                 30.9  u_reorder  u_probe.slot_match[2] -> u_reorder.buffer[3].entry_q[2]
+                 32.1  u_reorder  u_probe.slot_match[2] -> u_reorder.buffer[5].entry_q[2]
+  Hold at FF      7.4  south[5]   u_probe.record[10].key_q[44] -> south[5].u_pair.address[2]/SI
+                  7.7  way_return way_return[0]...half_stage[0].data_q[302] -> ...compare_word[302]
+                  7.7  way_return way_return[1]...half_stage[0].data_q[507] -> ...compare_word[507]
+                  8.8  u_request  req_data[30] -> u_request.beat[30]
+                  9.0  u_probe    north[7].u_pair.capture[0].data_q[110] -> u_probe.pass[12].key_q[72]/SI
 
 Bank groups at 1.5 GHz, ``make check-bank-groups`` with sign-off's SS extraction (1.3's slack at
 1.35 GHz beside it):
