@@ -105,7 +105,8 @@ is 7.5 ps at FF.
 Views
 -----
 
-``make final-1.3 handoff`` writes the views of the 1.3 block into ``build/handoff/``. To hand off a block that was kept
+``make final-1.4 handoff`` writes the views of the 1.4 block into ``build/handoff/``, and ``make
+final-1.3 handoff-1.3`` those of the 1.3 block into ``build/handoff-1.3/``. To hand off a block that was kept
 elsewhere, give its results folder as ``HANDOFF_RESULTS=FOLDER``. The hand-off rules read that
 block and build nothing. ``make handoff-check`` then checks the views against the netlist and the
 routed DEF.
