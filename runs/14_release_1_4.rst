@@ -44,7 +44,8 @@ Attempts
      - synthesis at 666.6 ps, 1.3's floorplan, tree structure and hooks; global route on the
        floorplan's grid (1.0's); the routed block's area recovery on the routed extraction
      - Global route +2.6 ps (the flow's estimate), 2 edges over. Routed setup before the
-       repair +26.3 ps, after it +26.3 ps, hold +10.1 ps. The strap scan ran on this route.
+       repair +26.3 ps, after it +26.3 ps, hold +10.1 ps. The strap scan ran on this route,
+       which ``make grt-1.4-trial`` rebuilds byte for byte.
    * - 2
      - the grid additions (``flow/1_4/grid.tcl``) joined before the global route
      - Global route -44.3 ps, 7 edges over. Routed +7.5 ps before the repair and +12.9 ps after.
