@@ -433,8 +433,8 @@ findings T1 to T4 changed the plan as the fix column says. Outcomes are in the r
      - medium
      - Function checks and the flow on 1.4 only in CI; 1.0 and 1.1 function checks in make
        signoff, their inputs, and 1.3's, proven unchanged in seconds.
-     - CI time on a clean clone, in the README's Status. ``make check-release-inputs-bad`` fails the 1.3 record on
-       a changed 1.3 input.
+     - CI on a clean clone of commit e198f38: 29 minutes 51 seconds. ``make
+       check-release-inputs-bad`` fails the 1.3 record on a changed 1.3 input.
 
 The plan's macro power row gave 120 mW, the added figure alone; sign-off adds it to each macro's
 Liberty power, about 272 mW at 1.5 GHz against 244.4 mW in 1.3. The row was corrected before work.
