@@ -1066,9 +1066,9 @@ clock pin's and the root's nets, which took the registers' clock 5.3 to 5.6 ps p
 every corner. The release therefore reads the windows there and changes nothing, and the hold repair
 pads the short leads.
 
-The routed block's area recovery sizes cells down on the routed extraction, with
-``-for_timing``. The hook of 1.2 read placement estimates there, which was the cause of 1.3's run
-5 (run record of 1.3, Run 5 rebuilt).
+The routed block's area recovery sizes cells down on the routed extraction itself
+(``tools/README.rst``). The hook of 1.2 read placement estimates there, which was the cause of 1.3's
+run 5 (run record of 1.3, Run 5 rebuilt).
 
 Targets and checks
 ~~~~~~~~~~~~~~~~~~

@@ -207,22 +207,23 @@ edge 7 of the return crossbar:
    -54.8  u_probe.slot_match[2]/QN -> u_reorder.buffer[3].entry_q[108]/D
 
 The same path has +36.7 ps in run 4. Its seven cells are those of run 4 in size and place, but
-smaller and LVT in run 5 (SDFHx1 for SDFHx2, INVx1 and BUFx3 for SLVT INVx2 and BUFx4f, LVT
-OAI22xp5 and INVx2 for SLVT), and the OAI22xp5 now drives its 10.4 fF at 268 ps of slew. Those
-sizes are the work of the area recovery on the routed block (``flow/1_2/area_recovery.tcl``), not
-of the strap. Its ``extract_parasitics`` hands the timer nothing unless asked with ``-for_timing``,
-so ``repair_timing -recover_power`` that follows read wires estimated from placement (warning
-EST-0328 in the route logs of runs 4 and 5) and sized cells down against slack that the routed
-wires did not leave: 12,567 cells in run 4 and 11,536 in run 5. The routed setup at the start of the
-routed repair was -101.3 ps in run 4 and -133.5 ps in run 5. Run 4's three rounds sized the
-critical cells back up and ended at +11.8 ps, while run 5's first round reached -130.5 ps and the
-two after it were undone (RCX-0912), the wires being crowded around the crossbar (RCX-0936). Which of
-the two runs recovers is chance, because the recovery's sizes are not read on the wires that decide.
+smaller and LVT in run 5 (SDFHx1 for SDFHx2, INVx1 and BUFx3 for SLVT INVx2 and BUFx4f, LVT OAI22xp5
+and INVx2 for SLVT), and the OAI22xp5 now drives its 10.4 fF at 268 ps of slew. Those sizes are the
+work of the area recovery on the routed block (``flow/1_2/area_recovery.tcl``), not of the strap.
+The extraction there does not reach the timer unless the router is asked for it
+(``tools/README.rst``, Routed repair of 1.4), so ``repair_timing -recover_power`` that follows read
+wires estimated from placement, as the route logs of runs 4 and 5 warn, and sized cells down against
+slack that the routed wires did not leave: 12,567 cells in run 4 and 11,536 in run 5. The routed
+setup at the start of the routed repair was -101.3 ps in run 4 and -133.5 ps in run 5. Run 4's three
+rounds sized the critical cells back up and ended at +11.8 ps, while run 5's first round reached
+-130.5 ps and the two after it were undone, the router reporting the wires around the crossbar as
+crowded. Which of the two runs recovers is chance, because the recovery's sizes are not read on the
+wires that decide.
 
 The route stage of run 5 was rebuilt once, on its own global route, with the recovery reading the
-routed extraction (``-for_timing``; a one-off, at 7 threads). The recovery then sized 15,502 cells
-from +40.2 ps to +11.9 ps on the routed wires, setup read +7.1 ps after the block was routed again,
-and the routed repair ended at +11.0 ps of setup and +10.0 ps of hold:
+routed extraction (a one-off setting, at 7 threads). The recovery then sized 15,502 cells from +40.2
+ps to +11.9 ps on the routed wires, setup read +7.1 ps after the block was routed again, and the
+routed repair ended at +11.0 ps of setup and +10.0 ps of hold:
 
 .. list-table::
    :header-rows: 1
