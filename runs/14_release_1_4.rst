@@ -288,6 +288,11 @@ Sign-off and the project's checks
     setup_slack_ns=0.025679 hold_slack_ns=0.007486
   SIGNOFF PASS cedar_emt_1_4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/cedar_emt_1_4.toml --release`` on the same block (6 cores, 29 minutes) gave
+SIGNOFF PASS (30 passed, the record within 2% of the rows just written), with 17 of 20 control
+mutants caught by the design's own bench (survivors 94, 95 and 103; three proved to change no
+output, 92 and 110 set aside).
+
 The project's checks on run 5's block, each by its own ``make`` rule: floorplan check (starting
 utilization 62.11%, chains by clock branch), SLVT share 3.7%, the bank-group table below, the
 clock report (macro leads 25.1 to 72.6 ps at FF, input hold slack at least 19.0 ps), pair skew
