@@ -323,9 +323,9 @@ incremental route adds none.
      - 10,924
    * - ``14_release_1_4``, run 5 (release)
      - GDS
-     - @R5SETUP@ (sign-off), at 666.6 ps
+     - +25.7 (sign-off), at 666.6 ps
      - 0
-     - @R5HOLD@ FF (sign-off)
+     - +7.5 FF (sign-off)
      - 7
      - 0
-     - @R5AREA@
+     - 11,362
