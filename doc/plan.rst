@@ -1013,6 +1013,43 @@ buffer and a chain of SLVT inverters ahead of the result registers' reset gate, 
 registered reset's tree. No stage needed RTL work, so release 1.4 has no RTL patch of its own
 (``eco/`` holds the 1.1 patches, and ``PATCHES_1_4`` in ``release_1_4.mk`` would apply one).
 
+On the routed release block, every unit closes by cell choice at 1.5 GHz. Its worst setup slack
+at SS on sign-off's extraction (``make timing-ends-1.4`` with a limit of 200 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Edges
+     - Worst setup at SS
+   * - ``u_request``, input registers, decode, staging
+     - 0 to 2
+     - +52.3 ps
+   * - ``u_hash``
+     - 1 to 2
+     - +129.1 ps
+   * - ``u_fanout``, stage A
+     - 3
+     - +41.1 ps
+   * - pair mouths, read-data capture (north and south 7 and 8, the worst)
+     - 4 to 6
+     - +68.4 to +74.2 ps
+   * - ``way_return``, half stages and compare registers
+     - 7 to 8
+     - +49.0 ps
+   * - ``u_probe``, syndromes, correction, compare, hit select
+     - 8 to 11
+     - +25.1 ps
+   * - ``u_overflow_return``
+     - 14 to 15
+     - +103.8 ps
+   * - ``u_reorder``
+     - 11 to 27
+     - +30.9 ps
+   * - ``u_result`` and ``u_status``, with ``rst_n``
+     - 28
+     - +45.8 ps
+
 The bank groups close by cell choice as well. On the routed release block at 1.5 GHz the far groups
 read +71 ps (north 7 and 8), +69 ps (south 7 and 8), +104 ps (south 5 and 6) and +121 ps (south 0
 and 1) at SS on sign-off's extraction, where the budget above foretold -29 to +6 ps from 1.3's
