@@ -336,6 +336,28 @@ Bank groups at 1.5 GHz, ``make check-bank-groups`` with sign-off's SS extraction
   way 1     3      south 7, south 8         69         47  into mouth       332     494       8
   overflow  0      north 4, south 4        105        273  into mouth       249     270       4
 
+Clean rebuild
+-------------
+
+``make signoff`` on a clean clone of commit e198f38 (141 minutes 41 seconds, 8 threads, the first
+30 beside CI on another clean clone, which passed in 29 minutes 51 seconds) rebuilt run 5's routed
+DEF, and 1.3's run 4, byte for byte, and ended with exit 0:
+
+::
+
+  SIGNOFF PASS cedar_emt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cedar_emt_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cedar_emt_1_2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cedar_emt_1_3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cedar_emt_1_4: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  strap-tracks-1.4: PASS
+  check-pair-skew-1.4: over the bound, as signoff/pending states
+  PASS  no rail piece carries more than 50.0 uA
+  handoff-check: PASS
+
+The lock check is not applicable in a clone outside the project's workspace; ``signoff lock``
+passes in the working tree.
+
 What was not done
 -----------------
 
