@@ -356,7 +356,10 @@ DEF, and 1.3's run 4, byte for byte, and ended with exit 0:
   handoff-check: PASS
 
 The lock check is not applicable in a clone outside the project's workspace; ``signoff lock``
-passes in the working tree.
+passes in the working tree. ``signoff run signoff/cedar_emt_1_4.toml --release`` on that clean
+build (8 cores, 20 minutes) gave SIGNOFF PASS (29 passed), with 17 of 20 control mutants caught
+by the design's own bench (survivors 94, 95 and 103; four proved to change no output, 92 set
+aside).
 
 What was not done
 -----------------
