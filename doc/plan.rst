@@ -1010,8 +1010,8 @@ starts from 1,310 failing ends, the worst the registered reset into 2,049 clock-
 -1,096 ps, a net that has no buffers until that repair, and ends at +28.7 ps on placement
 parasitics. The repair gave ``rst_n`` a branch of its own, an SLVT input
 buffer and a chain of SLVT inverters ahead of the result registers' reset gate, apart from the
-registered reset's tree. No stage needed RTL work, so release 1.4 has no RTL patch of its own
-(``eco/`` holds the 1.1 patches, and ``PATCHES_1_4`` in ``release_1_4.mk`` would apply one).
+registered reset's tree. No stage needed RTL work, so release 1.4 has no RTL patch of its own, and
+its sources are the 1.1 sources that ``eco/`` patches.
 
 On the routed release block, every unit closes by cell choice at 1.5 GHz. Its worst setup slack
 at SS on sign-off's extraction (``make timing-ends-1.4`` with a limit of 200 ps):

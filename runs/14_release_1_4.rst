@@ -364,7 +364,9 @@ aside).
 What was not done
 -----------------
 
-No RTL change was made, so ``eco/`` holds only the 1.1 patches and ``PATCHES_1_4`` is empty. The
+No RTL change was made, so the 1.4 sources are the 1.1 sources that ``eco/`` patches.
+``release_1_4.mk`` would look for a 1.4 patch in ``eco/1_4``, a folder that the input records of
+1.1 to 1.3 hold, so a first patch must go elsewhere and the rule with it. The
 pair-skew bound and a global route with no overflow stay missed and listed in ``signoff/pending``.
 The macro branches are not moved on the global routes. The four-state run keeps its own 740.7 ps
 clock, being zero-delay. The hand-off views of 1.4 were checked on run 5's block.
