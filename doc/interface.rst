@@ -56,12 +56,13 @@ Ports
      - scan chain outputs, low until the chains are stitched
 
 All inputs are sampled on the rising edge of ``clk`` and all outputs change just after it.
+``clk`` may run at any longer period and may stop in either phase.
 
 Release 1.4 is the same block in a 1.5 GHz grade, and nothing at the ports changed. The ports,
 their widths and pin order, the latency of 28 cycles, the edges of every access to the macros
 (way accesses at edge 5, overflow accesses at edge 13, read data at the compare by edge 10), the
-reset rules and the scan shift are those of release 1.1 in both grades, and everything below
-holds for both. Only the clock period differs.
+reset rules are those of release 1.1 and the scan chains those of release 1.2, in both grades,
+and everything below holds for both. Only the clock period differs.
 
 Timing of a beat
 ----------------
@@ -434,8 +435,10 @@ Scan
 In scan shift ``scan_en`` is high and ``clk`` runs at 100 MHz. Every flop is on one of 16 chains,
 from ``scan_in[k]`` to ``scan_out[k]``. In release 1.0 the chains are balanced to within one flop.
 Release 1.1 adds its 32 counter flops to chains 13 to 15 (10, 10 and 12), which reach the east end,
-so those chains are up to 12 flops longer than the others. A bit shifted in appears at ``scan_out``
-after the chain's length in cycles. Each scan flop passes the shifted bit on inverted, so the n-th
-flop along a chain holds the bit inverted n times. A chain of odd length ends in an inverter, so
-every bit leaves ``scan_out`` as it entered. The chains' lengths and order are given with the
-netlist.
+so those chains are up to 12 flops longer than the others. From release 1.2 on, the chains take
+their flops by clock branch, and chains 0 to 8 have 1,194 flops and chains 9 to 15 have 1,193. A bit
+shifted in appears at ``scan_out`` after the chain's length in cycles. Each scan flop passes the
+shifted bit on inverted, so the n-th flop along a chain holds the bit inverted n times. A chain of
+odd length ends in an inverter, so every bit leaves ``scan_out`` as it entered. The chains' lengths
+and order are given with the netlist. From the start of scan shift until the reset that follows it
+ends, ``res_valid`` and ``res_data`` are undefined, and the top must ignore them.
