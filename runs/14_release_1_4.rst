@@ -361,6 +361,15 @@ build (8 cores, 20 minutes) gave SIGNOFF PASS (29 passed), with 17 of 20 control
 by the design's own bench (survivors 94, 95 and 103; four proved to change no output, 92 set
 aside).
 
+The interface specification, which every release's sign-off reads, changed at commit b0a1cd3 (scan
+chain lengths since 1.2, a slower or stopped clock, the outputs in scan shift). ``make signoff`` on
+a clean clone of commit c858677 then ran 161 minutes 52 seconds (8 threads, the first 35 beside CI
+on another clean clone, which passed in 35 minutes 15 seconds) and ended with exit 0, with the five
+verdicts above, the same project and hand-off results, and every figure that sign-off records equal
+to the committed one. Its 1.4 routed DEF is byte for byte CI's. It was not compared with run 5's,
+which was not kept. ``--release`` on that build (14 minutes) gave SIGNOFF PASS (29 passed), 17 of
+20 control mutants, with the same survivors.
+
 What was not done
 -----------------
 
